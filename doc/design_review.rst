@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan, and who worked concrete cases through it. A second review of the plan added
+cases S1 to S3. Every finding below is carried by the specification. The last column
+names the testbench run (``+test=...``), the check or the run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 100-flow well ends while the block job of flow 95 runs, so the final job has
+       nowhere to wait and the argmin is overwritten by the next well.
+     - serious
+     - Job queue per engine; each job latches its start state, ring pointer, flow, counts
+       and buffer.
+     - ``directed`` (100, 100, 4, 4), ``sweep`` (4 to 512 in steps of 4)
+   * - R2
+     - About 547 configuration wires cross the south strip's 164 um of gaps.
+     - serious
+     - Configuration registers in the middle band, only the ``cfg_clk`` side in the south
+       channel, gaps of at least 40 um.
+     - floorplan check (gap widths), global-route overflow at the gaps
+   * - R3
+     - E1 carried the signal 1,600 um and did a whole square, 8.8 ns derated.
+     - serious
+     - Three emission stages, parameter address three cycles ahead of A1.
+     - stage delay table from placed timing
+   * - R22
+     - The stage window had no margin and no stated measurement.
+     - serious
+     - 5.3 to 7.4 ns of derated delay with clock-to-output, repair at the sign-off
+       derates.
+     - stage delay table
+   * - R23
+     - Trial syntheses project 40,000 to 50,000 cells against 33,000.
+     - serious
+     - Area-driven synthesis, count per unit at the first synthesis, ``ACS_LANES`` set
+       from it.
+     - cell count per unit in ``runs/``
+   * - R4
+     - SRAM input hold of up to 1.05 ns would need about 734 hold buffers.
+     - moderate
+     - All macros clocked at least 0.8 ns early on their own branch.
+     - hold slack at the macro pins, hold-buffer count (clock tree run)
+   * - R5
+     - Flat synthesis merges cloned registers back into one of 512 loads.
+     - moderate
+     - Clones carry ``keep`` and are chosen from placed timing.
+     - register fanout report, clone record
+   * - R6
+     - A fixed slot per buffer idles a slot with wells of 512 and 4 flows.
+     - moderate
+     - A free slot takes the oldest waiting buffer.
+     - ``mixed`` and its figure
+   * - R7
+     - An odd well count lowers the throughput figure.
+     - moderate
+     - The workload has eight wells.
+     - ``workload``
+   * - R8
+     - Three lanes do not divide a slot; two lanes need gating per pair of states.
+     - moderate
+     - ``ACS_LANES`` is 4 or 2, gates per group of ``ACS_LANES`` states.
+     - schedule model at 4 and 2 lanes, elaboration at 2 lanes
+   * - R9
+     - A core reset lets the ``cfg_clk`` side acknowledge a refused write, or repeats a
+       request so that its acknowledge lands on the next one.
+     - moderate
+     - Holds without reset, fields registered on the first rise, ``reg_ack`` held back by
+       a ``cfg_clk`` copy of the core reset.
+     - ``core_reset``
+   * - R10
+     - After a one-cycle cfg reset a new request takes the old acknowledge.
+     - moderate
+     - Fixed access latency, acknowledge synchronizer reset to 1, 8 cycles of low
+       acknowledge before a new request.
+     - ``cfg_reset``
+   * - R11
+     - A core reset leaves both streams in mid-well.
+     - moderate
+     - ``core_rst_n`` resets both stream interfaces; source and sink are reset with it.
+     - ``core_reset``
+   * - R12
+     - Argmin ties had no rule.
+     - moderate
+     - The lowest state index wins.
+     - ``directed`` (all-tie well), model tests
+   * - R13
+     - A block trace at flow 64 steps into the previous well.
+     - moderate
+     - Block jobs after flows 95, 127 and so on; no step past flow 0.
+     - ``directed`` (two 512-flow wells in one slot, wells of 96 flows or fewer)
+   * - R24
+     - A global Metal5 pitch can miss a macro's supply band.
+     - moderate
+     - Metal5 straps placed inside each band of each macro by script.
+     - early run grid check, ``grid`` and ``macros`` checks
+   * - R25
+     - A grid fed along every TopMetal1 pin shows no drop.
+     - moderate
+     - Feed where the chip's TopMetal2 straps cross, at the pitch in the integration notes.
+     - ``ir`` check with those sources
+   * - R26
+     - A 1.6:1 core is not a 1.6:1 die, and the strips need 1,966 um of core width.
+     - moderate
+     - Die sized at 1.6:1 from the measured area, strip macros flush with the core edges.
+     - floorplan check
+   * - R27
+     - The clock tree reaches 2.1 mm, about 800 buffers and 2 ns of insertion.
+     - moderate
+     - Buffers counted in the area, derate counted in cross-die budgets, port registers
+       within 500 ps of the mean.
+     - clock report of the first full pass
+   * - R14
+     - The square needs 23 bits.
+     - minor
+     - 23-bit square.
+     - ``directed`` (``x - mu`` at and below -2048), model tests
+   * - R15
+     - The well switch needs the initial pattern and ``m = 0`` at flow 0.
+     - minor
+     - Initial pattern in A1 and ``m = 0`` in A3 for flow 0.
+     - ``directed`` (back-to-back wells in one slot)
+   * - R16
+     - Call order within a beat.
+     - minor
+     - Flow ``2j`` in bits 8:0, ``2j + 1`` in bits 24:16.
+     - output check in every run
+   * - R17
+     - Disabling in mid-well leaves a filling buffer that blocks idle forever.
+     - minor
+     - A partly filled buffer does not count against idle and is decoded after re-enable.
+     - ``disable``
+   * - R18
+     - Shift mode left the reset pins free while the synchronizers are bypassed.
+     - minor
+     - ``shift`` holds both resets inactive.
+     - shift-mode timing, scan shift simulation
+   * - R19
+     - Undecided meetings: dropped TLAST beat, sticky bit set against clear, buffer
+       reuse, beat in the disable cycle.
+     - minor
+     - Rules stated in the interface specification.
+     - ``overflow``, ``disable``, ``registers``
+   * - R20
+     - SRAM read budget misquoted.
+     - minor
+     - 1.09, 1.26 and 2.40 ns before the early clock.
+     - slack at the read-capture registers
+   * - R21
+     - Register port counts about 930 cells against 800.
+     - minor
+     - None needed; the total keeps its margin.
+     - cell count per unit
+   * - S1
+     - The margin stored at flow ``f`` measures the choice of the state at flow ``f - 1``,
+       so every call took the confidence of the call before it.
+     - serious
+     - Quality of flow ``f`` from the margin at flow ``f + 1`` on the traced path; for the
+       last flow, the gap to the best state of another length.
+     - model tests (flows 9 to 11 case), every run against the model
+   * - S2
+     - Wells of 100, 512, 4 and 4 flows put three final jobs behind a running block job,
+       one more than two entries hold.
+     - serious
+     - Four entries besides the running job; assertion that the queue never overflows.
+     - ``directed`` (100, 512, 4, 4)
+   * - S3
+     - An asynchronous core reset inside an emission-table access can corrupt another word.
+     - moderate
+     - The tables are undefined after a core reset and must be reloaded.
+     - ``core_reset`` (tables reloaded after each reset)

@@ -1,0 +1,507 @@
+Aberlour-BC base caller specification
+=====================================
+
+The ``basecaller`` block decodes wells of flow signals into homopolymer calls with a
+32-state Viterbi decoder and a per-flow quality. It is hardened flat on IHP SG13G2 at
+118 MHz (``core_clk``, 8.47 ns) with a 50 MHz register port (``cfg_clk``), and the chip
+places it four times. It contains eight SRAM macros and about 33,000 standard cells. The
+ports, the register map and the behaviour seen at them are given in the interface
+specification (``doc/interface.rst``). This document gives the decoding rules, the
+units, the pipeline, the memories, the well life cycle, and the physical plan.
+
+The decoder follows the structure of the nanopore HMM basecaller described in *Low power
+reprogrammable DNA basecaller with an efficient HMM accelerator for real time nanopore
+sequencing* (sections on the Viterbi datapath and path-metric storage): log-domain
+parameters precomputed by the host, path metrics normalized by their minimum, and
+ping-pong metric storage. Its state model and its 36-bit widths are not used.
+
+Decoding model
+--------------
+
+State and transitions
+~~~~~~~~~~~~~~~~~~~~~
+
+A state is ``s = 4h + p``, with homopolymer length ``h`` (0 to 7) and phase class ``p``
+(0 to 3). Every state has eight predecessors, one for each length ``i`` (0 to 7) at the
+previous flow. The phase class ``q`` of predecessor ``i`` of state ``(h, p)`` is:
+
+============================  =================  ==============  =============
+Condition                     Transition         ``q``           Penalty index
+============================  =================  ==============  =============
+``i = h``                     carry-forward      ``(p+1) mod 4`` ``8 + p``
+``i = (h+1) mod 8``           incomplete ext.    ``(p+3) mod 4`` ``12 + p``
+otherwise                     in phase           ``p``           ``i``
+============================  =================  ==============  =============
+
+The sixteen penalties are 12-bit unsigned values set by the host.
+
+Emission
+~~~~~~~~
+
+For flow signal ``x`` (16-bit signed, 1/256 base) the emission of state ``(h, p)`` is::
+
+    d = sat12(x - mu)                 # -2048 .. 2047
+    e = o + ((w * d * d) >> 16)       # 0 .. 16575
+
+``mu`` is 16-bit signed, ``w`` and ``o`` are 8-bit unsigned. ``d * d`` needs 23 bits,
+``w * d * d`` 30 bits, and the shifted product 14 bits, so ``e`` fits 15 bits. The
+parameters of state ``(h, p)`` at flow ``f`` come from emission table ``k = p div 2`` at
+entry ``{band, nucleotide, h}`` (8 bits), where ``band = f div 64`` and ``nucleotide`` is
+entry ``f mod 32`` of the flow order (2 bits). Each 64-bit entry holds phase class
+``2k`` in bits 31:0 and ``2k + 1`` in bits 63:32, each as ``{mu[15:0], w[7:0], o[7:0]}``
+from the most significant end.
+
+Add, compare, select
+~~~~~~~~~~~~~~~~~~~~
+
+Let ``M(i, q)`` be the stored metric of state ``(i, q)`` after the previous flow of the
+same well (16-bit unsigned). For flow 0 of a well the stored metrics are replaced by the
+initial pattern: 0 for every state with ``q = 0`` and 65535 for every other.
+
+For each state the eight candidates ``c_i = M(i, q) + penalty`` are formed in 17 bits.
+The compare-select gives:
+
+* ``best``, the smallest candidate; among equal candidates the lowest ``i`` wins,
+* ``pointer``, that ``i`` (3 bits),
+* ``second``, the smallest of the other seven candidates (equal to ``best`` on a tie).
+
+The new metric and the margin are::
+
+    metric = sat16(best - m + e)       # 0 .. 65535
+    margin = min(second - best, 31)    # 5 bits
+
+``m`` is the smallest stored metric of the previous flow of the same well, so that the
+stored metrics stay near zero. For flow 0, ``m = 0``. ``best - m`` is never negative
+because every penalty is at least zero.
+
+Per-flow results
+~~~~~~~~~~~~~~~~
+
+At the end of every flow the decoder forms:
+
+* ``argmin``, the state with the smallest new metric; the lowest state index wins a tie,
+* ``end_margin = min(g - b, 31)``, where ``b`` is the smallest new metric of all states
+  and ``g`` is the smallest new metric among states whose length differs from that of
+  ``argmin``.
+
+The survivor record of a flow holds ``pointer`` and ``margin`` of all 32 states.
+
+Traceback and calls
+~~~~~~~~~~~~~~~~~~~
+
+Tracing from state ``s_f`` at flow ``f``, the state at flow ``f - 1`` is predecessor
+``pointer(f, s_f)`` of ``s_f``, with its phase class from the table above.
+
+The call of flow ``f`` is the length ``h`` of the traced state ``s_f``. The margin stored
+at flow ``f + 1`` on the traced path measures the choice between predecessors, that is,
+the confidence in the state at flow ``f``. The quality of flow ``f`` is therefore::
+
+    quality(f) = phred[margin(f + 1, s_(f+1))]     for f < L
+    quality(L) = phred[end_margin(L)]              for the last flow L of the well
+
+``phred`` is the 32-entry table of 6-bit values set by the host. Each job uses its own
+traced path for both the calls and the margins. The margin stored at flow 0 is never
+used.
+
+A well of ``N`` flows (``N`` a multiple of 4, 4 to 512, last flow ``L = N - 1``) is traced
+in jobs:
+
+* a block job after each flow ``F = 95 + 32j`` (``j = 0, 1, ...``) with ``F < L``. It
+  traces from ``argmin(F)`` down to flow ``F - 95`` and gives the calls of flows
+  ``F - 95`` to ``F - 64``, so that every call has at least 64 flows of decision depth;
+* one final job after flow ``L``. It traces from ``argmin(L)`` and gives the calls of
+  every flow that no block job gave, from ``U = 32 * (number of block jobs)`` to ``L``.
+
+A block job never falls on flow ``L``, so the final job takes its place there. No job
+steps past flow 0 of its well. A well of 96 flows or fewer gets only the final job, which
+gives all its calls. For a longer well the final job gives 68 to 96 calls.
+
+The reference model (``model/basecaller_model.py``) is bit-exact to these rules.
+
+Units
+-----
+
+========================  ================================================================  ============
+Unit (module)             Contents                                                          Planned cells
+========================  ================================================================  ============
+``emission_lane`` x 4     stages E1 to E3                                                   8,000
+``acs_lane`` x 4          stages A1 to A3                                                   10,000
+``metric_store``          2 slots x 2 banks x 32 states x 16 bits in flops, predecessor       9,000
+                          selects; ``flow_minimum`` (running minimum, argmin, end margin)
+``traceback``             ``survivor_writer``, two ``traceback_engine`` with job queues,       3,000
+                          Phred lookup
+``stream_input``,         ``s_axis`` capture and unpacking, buffer control, slot             2,500
+``well_buffers``,         sequencer, call drain and ``m_axis`` framing
+``slot_sequencer``,
+``call_output``
+``reg_port_cfg``,         ``cfg_clk`` side, crossings, configuration registers                 800
+``reg_port_core``,
+``config_regs``
+========================  ================================================================  ============
+
+The planned cell counts are the requirements' own. The count of the first synthesis is
+recorded in ``runs/``.
+
+Wrappers
+~~~~~~~~
+
+Every macro, clock gate and synchronizer sits behind a wrapper module:
+
+================  =======================================================================
+Wrapper           Contents
+================  =======================================================================
+``sram_512x16``   ``RM_IHPSG13_1P_512x16_c2_bm_bist``, BIST pins tied off, ``A_DLY`` high,
+                  read-data capture register
+``sram_256x64``   ``RM_IHPSG13_1P_256x64_c2_bm_bist``, as above
+``sram_512x64``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``, as above
+``clock_gate``    ``sg13g2_slgcp_1``, test enable from ``scan_en``
+``bit_sync``      two-flop synchronizer, reset value set by parameter
+``reset_sync``    asynchronous assertion, release through two flops, bypassed in test mode
+================  =======================================================================
+
+An SRAM wrapper has the ports ``clock``, ``enable``, ``write``, ``address``,
+``write_data``, ``write_mask`` and ``read_data``. Its inputs are driven by flops of the
+owning unit (the pin registers). A read is an access with ``enable`` high and ``write``
+low. If the pin registers hold a read in cycle ``n``, ``read_data`` holds the word from
+cycle ``n + 2`` until the cycle after the next read of the same macro is captured. A
+write leaves ``read_data`` unchanged. In this document, "a read issued in cycle ``n``"
+means that the owning unit's logic forms the access in cycle ``n``, the pin registers hold
+it in ``n + 1``, and the data is in ``read_data`` from ``n + 3``.
+
+Clock gates
+~~~~~~~~~~~
+
+Every register bank with a common enable is clocked through a ``clock_gate``: the metric
+store (one gate for each slot, bank and group of ``ACS_LANES`` states, 32 gates with four
+lanes), the pipeline registers of each stage (enabled by the stage's valid bit), the
+configuration registers, the traceback engines and job queues, the SRAM read-data capture
+registers and the output path. The test enable of every gate is ``scan_en``.
+
+Schedule
+--------
+
+Slots and turns
+~~~~~~~~~~~~~~~
+
+Two well slots, A (0) and B (1), take turns of ``T = 32 / ACS_LANES`` cycles (8 with four
+lanes, 16 with two). In slot cycle ``t`` (0 to ``T - 1``) lane ``k`` processes state
+``s = ACS_LANES * t + k``. With four lanes this is length ``h = t`` and phase class
+``p = k``. A slot issues one flow of its well in each of its turns, so one flow is decided
+every ``T`` cycles and the block decides ``ACS_LANES / 32`` flows per cycle (125 per 1000
+cycles with four lanes).
+
+``ACS_LANES`` is a parameter of the top with the values 4 (the planned layout) and 2 (the
+fallback, which elaborates and gives the same calls, but has no floorplan of its own).
+
+Pipeline
+~~~~~~~~
+
+For an item issued in cycle ``I`` (slot ``S``, slot cycle ``t``, flow ``f``):
+
+=====  ===========  =====================================================================
+Cycle  Stage        Work
+=====  ===========  =====================================================================
+I      issue        slot, slot cycle, flow index, buffer; emission-table entry and signal
+                    address formed (a signal read only at ``t = 0``)
+I+1    (pins)       SRAM pin registers
+I+2    (read)       SRAM access, captured at the macro pins (not counted in the balance)
+I+3    E1           signal carried to the lanes, ``x - mu``, saturation, first square levels
+I+4    E2 / A1      rest of the square, first weight levels / predecessor select,
+                    penalty add, first compare level
+I+5    E3 / A2      rest of the product, 14 bits kept, offset added / second and third
+                    compare levels, runner-up and pointer
+I+6    A3           subtract ``m``, add ``e``, saturate, margin, metric written
+I+7                 survivor bytes and metric minimum registered
+=====  ===========  =====================================================================
+
+The metric of slot cycle ``t`` is read at A1 in cycle ``I + 4`` and written at the end of
+A3 in cycle ``I + 6``. A slot's next flow is issued ``2T`` cycles later. The running
+minimum of a flow is complete at the end of cycle ``I0 + 6 + (T - 1)`` for the flow issued
+from ``I0``, and the next flow's first A3 is in cycle ``I0 + 2T + 6``, so with four lanes
+the recursion uses 3 of its 8 allowed cycles and the minimum has 8 cycles to spare.
+
+Metric store
+~~~~~~~~~~~~
+
+Each slot has two banks of 32 metrics. Flow ``f`` of a well writes bank ``f mod 2`` and
+reads bank ``(f - 1) mod 2``; flow 0 reads the initial pattern instead. A state's bank
+entry is written once per flow, by its own lane, through the gate of its slot, bank and
+group, so a read and a write never meet on one entry.
+
+Stage balance
+~~~~~~~~~~~~~
+
+The worst path of every stage from E1 to A3, as derated delay at the slow corner with
+clock-to-output included, must lie between 5.3 and 7.4 ns after closure (the ratio limit
+of 1.4 is met with 0.04 to spare at the edges of that window). Carry-save values may cross
+a stage boundary. ``scripts/stage_table.py`` measures the table from placed or routed
+timing.
+
+Steering registers
+~~~~~~~~~~~~~~~~~~
+
+The slot, slot cycle, bank parity, flow index, band and nucleotide steer every predecessor
+select and parameter address. They are registered once per lane and per region so that no
+register drives more than 24 loads. Every clone carries a ``keep`` attribute, since flat
+synthesis merges equal registers, and the clone record in ``runs/`` gives its fanout and
+slack before and after.
+
+Memories
+--------
+
+=========================  ==================================  ==========================
+Instance                   Macro                               Use
+=========================  ==================================  ==========================
+``well_buffer[0..3]``      RM_IHPSG13_1P_512x16_c2_bm_bist     one well each, signals then
+                                                               calls
+``emission_table[0..1]``   RM_IHPSG13_1P_256x64_c2_bm_bist     table ``k``: phase classes
+                                                               ``2k`` and ``2k+1``
+``survivor_ring[0..1]``    RM_IHPSG13_1P_512x64_c2_bm_bist     slot A and slot B records
+=========================  ==================================  ==========================
+
+Well buffer
+~~~~~~~~~~~
+
+Address ``f`` holds the signal of flow ``f``. After the signal has been read, the call of
+flow ``f`` is written at the same address as ``{7'b0, quality[5:0], length[2:0]}``.
+
+Each buffer has one port, used by exactly one of these at a time according to its state:
+fill writes (filling), the signal read of each flow and the call writes (decoding), and
+drain reads (draining). When a call write meets a signal read of the same buffer in one
+cycle, the read is performed and the call waits in a one-entry hold for the next cycle.
+
+Emission table
+~~~~~~~~~~~~~~
+
+Both tables are read at the same entry in every issue cycle. The register port reads and
+writes them 32 bits at a time through the macro's bit mask, only while the decoder is
+idle and disabled.
+
+Survivor ring
+~~~~~~~~~~~~~
+
+Ring ``r`` belongs to slot ``r``. A flow's record is four 64-bit words, word ``w`` holding
+states ``8w`` to ``8w + 7``, state ``s`` in bits ``8(s mod 8) + 7 : 8(s mod 8)`` as
+``{margin[4:0], pointer[2:0]}``. The address is ``{flow pointer[6:0], word[1:0]}``, so a
+ring keeps 128 flows. The flow pointer of a ring advances by one for every flow that its
+slot decides and runs on across wells, so a new well never overwrites records that a job
+of the old well still needs (see below). Writes have priority, and the slot's traceback
+engine reads the ring in the other cycles.
+
+Well life cycle
+---------------
+
+Wells enter in order and are written to buffers 0, 1, 2, 3, 0 and so on. A buffer is
+free, filling, waiting, decoding, complete, draining and then free again:
+
+==========  ==================================================================
+State       Meaning
+==========  ==================================================================
+free        holds nothing
+filling     receives the flows of the newest well
+waiting     holds a whole well, not yet taken by a slot
+decoding    taken by a slot; its calls are not all written
+complete    all calls written, waiting for its turn to drain
+draining    its calls are read out to ``m_axis``
+==========  ==================================================================
+
+Fill
+~~~~
+
+Beat flow ``j`` is ``s_axis_tdata[16j+15:16j]``, oldest first, and the buffer takes one
+write per cycle. A well closes at the beat with ``s_axis_tlast``, or at its 128th beat
+(512 flows) if that beat has no TLAST. In the second case the sticky overflow status bit
+is set, and every following beat up to and including the next beat with TLAST is
+accepted and dropped.
+
+Slot assignment
+~~~~~~~~~~~~~~~
+
+A slot is free from the turn after it issues the last flow of its well. In the first
+cycle of each of its turns, a free slot takes the oldest waiting buffer, if any, and
+issues its flow 0 in that turn. Wells are therefore taken in input order, and wells of
+unequal length never leave a slot idle while a well waits.
+
+Traceback engines
+~~~~~~~~~~~~~~~~~
+
+Each slot has its own engine and ring. At the end of each flow the decoder reports the
+flow index, whether it is the well's last, the buffer, ``argmin`` and ``end_margin``. The
+engine queues a block job or a final job as the rules in the decoding model require. A
+job holds its start state, ring pointer, start flow, the number of steps and calls, the
+buffer, and (for a final job) ``end_margin``.
+
+A step reads one ring word, selects the state's byte, gives the call of the flow and forms
+the next state and address, in three cycles when no write takes the port. The calls are
+written into the well's buffer in descending flow order. A job of 96 steps takes at most
+about 400 cycles, and the same slot decides a flow every ``2T`` = 16 cycles.
+
+The queue of each engine holds four jobs besides the one that runs. At most one block job
+of a slot is outstanding, since block jobs are 32 flows (512 cycles) apart and a job
+completes within 400 cycles, and at most one final job per buffer can be waiting. With
+wells of 100, 512, 4 and 4 flows in buffers 0 to 3, slot B keeps the 512-flow well while
+slot A queues the final jobs of the other three behind the block job of flow 95, which
+the four entries hold.
+
+A ring record must not be overwritten before every job that needs it has read it. A
+step reads the records of its flows from the newest to the oldest, and a job reads at
+most 95 records (the state at its lowest flow follows from the record above it). A write
+can delay a step by one cycle, so a step takes at most four cycles and a job at most 380.
+The tightest case is a block job, whose oldest record is overwritten 33 flows (528
+cycles) after its start flow: it starts at once, since the jobs ahead of it finished
+within 1,536 cycles of its well's start, and ends with 148 cycles in hand. A final job
+that waits for the block job of its own well needs ``63 + d`` records, where ``d`` (4 to
+32) is the distance from that block job's flow, and ends with at least 296 cycles in
+hand. The RTL carries an assertion that the writer never overwrites a record that a
+queued or running job still needs.
+
+When the last call of a well has been written the buffer is complete. Buffers drain in
+input order. A buffer is free in the cycle after its last drain read.
+
+Output
+~~~~~~
+
+A draining buffer is read once per cycle while the output path has room. Two calls form a
+beat (flow ``2j`` in ``m_axis_tdata[8:0]``, flow ``2j + 1`` in ``[24:16]``, other bits
+zero) with TLAST on the well's last beat. Beats cross the die through two register stages
+into a four-entry FIFO at the east edge whose head drives the ``m_axis`` ports. The drain
+side holds one credit per FIFO entry and gets a credit back, through two register stages,
+for every beat that leaves.
+
+Register port and configuration
+-------------------------------
+
+The ``cfg_clk`` side holds the request, raises a request level and keeps the address, write
+flag and write data stable in hold registers while the level travels. The core side
+registers the fields when its synchronized request first rises, performs the access in a
+fixed number of cycles, keeps the read data and error in hold registers, and raises an
+acknowledge level, which it lowers after the request level falls. The hold registers
+have no reset. The configuration registers (control, status, penalties, flow order, Phred
+table) are ``core_clk`` flops beside the logic that reads them, and the emission tables are
+SRAM. The interface specification gives the map, the access rules and the reset
+behaviour.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``cfg_clk`` are asynchronous. ``core_rst_n`` and ``cfg_rst_n`` are active low,
+asserted asynchronously and released through a ``reset_sync`` in their own domain.
+``core_rst_n`` also has a ``reset_sync`` on ``cfg_clk``, which holds the acknowledge back while
+the core is in reset. In test mode every reset synchronizer is bypassed and the resets
+come from their pins.
+
+The crossings are:
+
+======================================  ============  ==================================
+Signal                                  Direction     Scheme
+======================================  ============  ==================================
+request level                           cfg to core   two-flop synchronizer
+acknowledge level                       core to cfg   two-flop synchronizer, resets to 1
+address, write flag, write data holds   cfg to core   held, qualified by the request
+read data and error holds               core to cfg   held, qualified by the acknowledge
+``core_rst_n``                          to cfg        reset synchronizer
+======================================  ============  ==================================
+
+Test
+----
+
+Full scan uses eight chains: seven on ``core_clk`` of about equal length and one on
+``cfg_clk``, stitched by placement. No chain mixes clocks or ends on a synchronizer's first
+stage. In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both resets are held
+inactive. In mode ``func`` both are 0. The scan ports are declared in the RTL with
+``scan_out`` tied low, and are connected when the chains are stitched.
+
+RTL units and their connections
+-------------------------------
+
+The top ``basecaller`` instantiates the units below and connects them by these names.
+Packed arrays put element 0 in the lowest bits. Every unit is clocked by ``core_clk``
+(``clock``) and reset by the synchronized ``core_rst_n`` (``reset_n``), except
+``reg_port_cfg``.
+
+``config_regs`` to the decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ===========================================================
+Signal              Width  Meaning
+==================  =====  ===========================================================
+``penalties``       192    penalty ``i`` in bits ``12i+11:12i``
+``flow_order``      64     nucleotide of flow order entry ``j`` in bits ``2j+1:2j``
+``phred``           192    quality of margin ``m`` in bits ``6m+5:6m``
+``enable``          1      CONTROL.ENABLE, to ``stream_input``
+==================  =====  ===========================================================
+
+Emission-table access from ``config_regs`` to ``decoder_core``: ``table_request`` (one
+cycle), ``table_write``, ``table_select`` (table 0 or 1), ``table_entry`` (8),
+``table_half`` (1: bits 63:32), ``table_write_data`` (32). For a request in cycle ``n``,
+``table_read_data`` (32, the selected half) is valid in cycle ``n + 3``.
+
+``well_buffers`` and ``decoder_core``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  =========  ==================================================
+Signal              Width  From       Meaning
+==================  =====  =========  ==================================================
+``next_ready``      1      buffers    the oldest buffer not yet taken is waiting
+``next_buffer``     2      buffers    its index
+``next_last_flow``  9      buffers    its last flow index (``N - 1``)
+``take``            1      decoder    one cycle: a slot takes ``next_buffer``
+``signal_read``     1      decoder    read the signal of ``signal_flow`` in buffer
+                                      ``signal_buffer`` (issued this cycle)
+``signal_buffer``   2      decoder
+``signal_flow``     9      decoder
+``read_data``       64     buffers    ``read_data`` of buffer ``b`` in bits
+                                      ``16b+15:16b``
+==================  =====  =========  ==================================================
+
+``next_ready`` falls in the cycle after ``take``. A ``signal_read`` issued in cycle ``n``
+is always performed in ``n + 1`` and its data is in ``read_data`` from ``n + 3`` until the
+next read of that buffer.
+
+``decoder_core`` to ``traceback``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================  ==============  =====================================================
+Signal               Width           Meaning
+===================  ==============  =====================================================
+``survivor_valid``   1               A3 results of one slot cycle, registered (cycle I+7)
+``survivor_slot``    1
+``survivor_cycle``   4               slot cycle ``t``
+``survivor_pointer`` 3 x ACS_LANES   lane ``k`` in bits ``3k+2:3k``
+``survivor_margin``  5 x ACS_LANES   lane ``k`` in bits ``5k+4:5k``
+``flow_done``        1               one cycle, with the survivor of ``t = T - 1``
+``done_slot``        1
+``done_flow``        9               flow index
+``done_last``        1               last flow of the well
+``done_buffer``      2
+``done_state``       5               ``argmin``
+``done_margin``      5               ``end_margin``
+``decoder_busy``     1               a slot holds a well or the pipeline holds an item
+===================  ==============  =====================================================
+
+``traceback`` and ``well_buffers``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each engine ``r`` (bit or field ``r`` of each signal): ``call_valid``,
+``call_buffer`` (2), ``call_flow`` (9), ``call_data`` (9, ``{quality, length}``),
+``call_last`` (the well's last call) and ``call_ready`` from ``well_buffers``. A call is
+taken in a cycle with ``call_valid`` and ``call_ready`` high. ``traceback_busy`` is high
+while any job is queued or running.
+
+``stream_input`` and ``well_buffers``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fill_valid``, ``fill_data`` (16), ``fill_end`` (this flow closes the well) and
+``fill_ready`` from ``well_buffers``. A flow is written in a cycle with ``fill_valid`` and
+``fill_ready`` high. ``overflow_set`` (one cycle) goes from ``stream_input`` to
+``config_regs``, and ``partial`` (a buffer is filling) from ``well_buffers``.
+
+``call_output`` and ``well_buffers``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``drain_ready``, ``drain_buffer`` (2), ``drain_last_flow`` (9) from ``well_buffers``;
+``drain_read``, ``drain_flow`` (9) and ``drain_done`` (with the last read) from
+``call_output``. A drain read issued in cycle ``n`` is performed in ``n + 1`` and its data is
+in ``read_data`` from ``n + 3``. ``buffers_busy`` (a buffer is waiting, decoding, complete
+or draining) and ``output_empty`` (no beat in the output path) go to ``config_regs`` for the
+idle status.
