@@ -352,8 +352,9 @@ cycles) after its start flow: it starts at once, since the jobs ahead of it fini
 within 1,536 cycles of its well's start, and ends with 148 cycles in hand. A final job
 that waits for the block job of its own well needs ``63 + d`` records, where ``d`` (4 to
 32) is the distance from that block job's flow, and ends with at least 296 cycles in
-hand. The RTL carries an assertion that the writer never overwrites a record that a
-queued or running job still needs.
+hand. These bounds assume that a call is taken within one cycle, which the one-entry
+hold of the well buffers gives. The RTL carries an assertion that the writer never
+overwrites a record that a queued or running job still needs.
 
 When the last call of a well has been written the buffer is complete. Buffers drain in
 input order. A buffer is free in the cycle after its last drain read.
@@ -486,7 +487,7 @@ For each engine ``r`` (bit or field ``r`` of each signal): ``call_valid``,
 ``call_buffer`` (2), ``call_flow`` (9), ``call_data`` (9, ``{quality, length}``),
 ``call_last`` (the well's last call) and ``call_ready`` from ``well_buffers``. A call is
 taken in a cycle with ``call_valid`` and ``call_ready`` high. ``traceback_busy`` is high
-while any job is queued or running.
+while any job is queued or running or a call has not been taken.
 
 ``stream_input`` and ``well_buffers``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
