@@ -1,0 +1,22 @@
+include = "signoff/basecaller.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/basecaller/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/basecaller/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/basecaller/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

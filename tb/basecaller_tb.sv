@@ -1,0 +1,863 @@
+`timescale 1ns/1ps
+
+module basecaller_tb;
+
+  localparam string CASES = "tests/cases/";
+  localparam int REPORTED = 10;
+  localparam longint STALL_LIMIT = 40000;
+  localparam longint CYCLE_LIMIT = 3000000;
+  localparam int ACS_LANES = 4;
+
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h001;
+  localparam logic [11:0] INFO = 12'h002;
+  localparam logic [11:0] PENALTY = 12'h010;
+  localparam logic [11:0] FLOW_ORDER = 12'h020;
+  localparam logic [11:0] PHRED = 12'h040;
+  localparam logic [11:0] TABLE_0 = 12'h400;
+  localparam logic [11:0] TABLE_1 = 12'h600;
+
+  localparam logic [31:0] IDLE = 32'h1;
+  localparam logic [31:0] OVERFLOW = 32'h2;
+  localparam logic [31:0] PARTIAL = 32'h4;
+
+  string test = "workload";
+  real period_ns = 8.47;
+  real half_period = 4.235;
+
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  longint cycle = 0;
+
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tlast;
+  logic        s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready;
+  logic        reg_req;
+  logic        reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_err;
+  logic [7:0]  scan_out;
+
+  basecaller dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .reg_err       (reg_err),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  axis_source source (
+    .clock   (core_clk),
+    .reset_n (core_rst_n),
+    .cycle   (cycle),
+    .tdata   (s_axis_tdata),
+    .tvalid  (s_axis_tvalid),
+    .tlast   (s_axis_tlast),
+    .tready  (s_axis_tready)
+  );
+
+  axis_sink sink (
+    .clock   (core_clk),
+    .reset_n (core_rst_n),
+    .cycle   (cycle),
+    .tdata   (m_axis_tdata),
+    .tvalid  (m_axis_tvalid),
+    .tlast   (m_axis_tlast),
+    .tready  (m_axis_tready)
+  );
+
+  reg_master master (
+    .clock        (cfg_clk),
+    .reset_n      (cfg_rst_n),
+    .core_reset_n (core_rst_n),
+    .cycle        (cycle),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .reg_err      (reg_err)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_period = period_ns / 2.0;
+    forever begin
+      #(half_period) core_clk = ~core_clk;
+    end
+  end
+
+  // cfg_clk starts off the core_clk grid so that the two never line up
+  initial begin
+    #3.3;
+    forever begin
+      #10.0 cfg_clk = ~cfg_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+  end
+
+  // failures and watchdog
+  int errors = 0;
+  int progress_mark = 0;
+  longint progress_cycle = 0;
+
+  function automatic int total_errors();
+    return errors + source.errors + sink.errors + master.errors;
+  endfunction
+
+  task automatic fail(input string message);
+    if (total_errors() < REPORTED) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    end
+    errors++;
+  endtask
+
+  always @(posedge core_clk) begin
+    int mark;
+    mark = source.accepted + sink.received + master.accesses;
+    if (mark != progress_mark) begin
+      progress_mark = mark;
+      progress_cycle = cycle;
+    end
+    if (cycle - progress_cycle > STALL_LIMIT || cycle > CYCLE_LIMIT) begin
+      $display("BENCH FAIL %s: watchdog at cycle %0d, source %0d of %0d beats, sink %0d of %0d beats, %0d register accesses",
+               test, cycle, source.index, source.count, sink.index, sink.count, master.accesses);
+      $finish;
+    end
+    if (total_errors() >= REPORTED) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test, total_errors());
+      $finish;
+    end
+  end
+
+  // s_axis must stay closed from the acknowledge of a CONTROL write that clears ENABLE
+  logic enable_known_off = 1'b1;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && enable_known_off && s_axis_tready) begin
+      fail("s_axis_tready high while CONTROL.ENABLE is 0");
+    end
+  end
+
+  // register shadow
+  logic [31:0] shadow [4096];
+  logic        shadow_known [4096];
+
+  function automatic logic configurable(input logic [11:0] address);
+    return (address >= PENALTY && address < PENALTY + 16) ||
+           (address >= FLOW_ORDER && address < FLOW_ORDER + 32) ||
+           (address >= PHRED && address < PHRED + 32) ||
+           (address >= TABLE_0 && address < TABLE_0 + 12'h400);
+  endfunction
+
+  function automatic logic [31:0] field_mask(input logic [11:0] address);
+    if (address >= PENALTY && address < PENALTY + 16) return 32'h0000_0fff;
+    if (address >= FLOW_ORDER && address < FLOW_ORDER + 32) return 32'h0000_0003;
+    if (address >= PHRED && address < PHRED + 32) return 32'h0000_003f;
+    if (address >= TABLE_0 && address < TABLE_0 + 12'h400) return 32'hffff_ffff;
+    return 32'h0;
+  endfunction
+
+  // emission tables are undefined after a core reset, every other field reads zero
+  task automatic shadow_reset();
+    for (int address = 0; address < 4096; address++) begin
+      shadow[address] = '0;
+      shadow_known[address] = configurable(12'(address)) && address < TABLE_0;
+    end
+  endtask
+
+  // register access
+  task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    logic abandoned;
+    if (write && address == CONTROL && data[0]) begin
+      enable_known_off = 1'b0;
+    end
+    master.access(write, address, data, 1'b0, read_data, error, abandoned);
+    if (abandoned) begin
+      fail($sformatf("access to %03h abandoned", address));
+    end
+    if (write && read_data !== 32'h0) begin
+      fail($sformatf("write of %03h returned reg_rdata %08h", address, read_data));
+    end
+    if (!write && error && read_data !== 32'h0) begin
+      fail($sformatf("refused read of %03h returned reg_rdata %08h", address, read_data));
+    end
+    if (write && !error && configurable(address)) begin
+      shadow[address] = data & field_mask(address);
+      shadow_known[address] = 1'b1;
+    end
+    if (write && address == CONTROL && !data[0]) begin
+      enable_known_off = 1'b1;
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic refused = 1'b0);
+    logic [31:0] read_data;
+    logic error;
+    reg_access(1'b1, address, data, read_data, error);
+    if (error !== refused) begin
+      fail($sformatf("write %03h = %08h gave reg_err %b, expected %b", address, data, error, refused));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, input logic [31:0] want, input logic refused = 1'b0);
+    logic [31:0] read_data;
+    logic error;
+    reg_access(1'b0, address, 32'h0, read_data, error);
+    if (error !== refused || read_data !== want) begin
+      fail($sformatf("read %03h gave %08h reg_err %b, expected %08h reg_err %b",
+                     address, read_data, error, want, refused));
+    end
+  endtask
+
+  task automatic reg_read_value(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    reg_access(1'b0, address, 32'h0, value, error);
+    if (error) begin
+      fail($sformatf("read %03h refused", address));
+    end
+  endtask
+
+  task automatic reg_read_shadow(input logic [11:0] address);
+    if (!shadow_known[address]) begin
+      fail($sformatf("bench reads %03h before writing it", address));
+    end
+    reg_read(address, shadow[address]);
+  endtask
+
+  task automatic check_shadow(input logic [11:0] first, input logic [11:0] last);
+    for (int address = int'(first); address <= int'(last); address++) begin
+      if (shadow_known[address]) begin
+        reg_read(12'(address), shadow[address]);
+      end
+    end
+  endtask
+
+  task automatic set_enable(input logic on);
+    reg_write(CONTROL, {31'h0, on});
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] value;
+    for (int poll = 0; poll < 4000; poll++) begin
+      reg_read_value(STATUS, value);
+      if (value[0]) begin
+        return;
+      end
+      repeat (20) @(posedge core_clk);
+    end
+    fail("STATUS.IDLE never set");
+  endtask
+
+  // configuration files
+  logic [47:0] config_file [4096];
+  int config_count = 0;
+
+  task automatic read_config(input string name);
+    for (int n = 0; n < 4096; n++) begin
+      config_file[n] = {4'he, 44'h0};
+    end
+    $readmemh({CASES, name, ".cfg"}, config_file);
+    config_count = 0;
+    while (config_count < 4095 && config_file[config_count][47:44] == 4'h1) begin
+      config_count++;
+    end
+    if (config_file[config_count][47:44] != 4'hf) begin
+      fail($sformatf("%s.cfg is missing or truncated", name));
+    end
+  endtask
+
+  task automatic load_config(input string name);
+    read_config(name);
+    for (int n = 0; n < config_count; n++) begin
+      reg_write(config_file[n][43:32], config_file[n][31:0]);
+    end
+  endtask
+
+  task automatic verify_config(input string name);
+    read_config(name);
+    for (int n = 0; n < config_count; n++) begin
+      reg_read(config_file[n][43:32], config_file[n][31:0] & field_mask(config_file[n][43:32]));
+    end
+  endtask
+
+  // streams
+  task automatic stream(input string name);
+    source.append({CASES, name, ".in"});
+    sink.append({CASES, name, ".out"});
+  endtask
+
+  task automatic wait_streams();
+    while (!(source.done() && sink.done())) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_source(input int beats);
+    while (source.accepted < beats) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_sink(input int beats);
+    while (sink.received < beats) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // resets
+  realtime core_reset_time = 0.0;
+
+  task automatic start_run();
+    shadow_reset();
+    repeat (3) @(posedge cfg_clk);
+    #1 cfg_rst_n = 1'b1;
+    @(posedge core_clk);
+    #1 core_rst_n = 1'b1;
+    repeat (8) @(posedge core_clk);
+    $display("RUN %s, core_clk period %0.3f ns", test, period_ns);
+  endtask
+
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #1 core_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    enable_known_off = 1'b1;
+    shadow_reset();
+  endtask
+
+  task automatic release_core_reset(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #1 core_rst_n = 1'b1;
+  endtask
+
+  // stream and sink models go down with the core, and the next traffic is loaded while it is held
+  task automatic cut_traffic(input string next, input int cycles);
+    assert_core_reset();
+    source.flush();
+    sink.flush();
+    if (next != "") begin
+      stream(next);
+    end
+    release_core_reset(cycles);
+  endtask
+
+  task automatic cfg_reset_pulse();
+    #1 cfg_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    #1 cfg_rst_n = 1'b1;
+  endtask
+
+  // results
+  task automatic report_figure(input string name);
+    longint flows;
+    longint window;
+    int last;
+    last = sink.wells - 1;
+    flows = 0;
+    for (int well = 2; well <= last; well++) begin
+      flows += 2 * sink.well_beats[well];
+    end
+    window = sink.tlast_cycle[last] - sink.tlast_cycle[1];
+    if (last < 2 || window <= 0) begin
+      fail("too few wells for the figure window");
+      return;
+    end
+    $display("FIGURE %s %0.2f", name, 1000.0 * real'(flows) / real'(window));
+  endtask
+
+  task automatic finish_run(input logic [31:0] status);
+    wait_streams();
+    repeat (300) @(posedge core_clk);
+    reg_read(STATUS, status);
+    $display("INFO %0d core_clk cycles, %0d beats in, %0d beats out, %0d register accesses, latency %0d to %0d cfg_clk cycles",
+             cycle, source.accepted, sink.received, master.accesses, master.latency_low, master.latency_high);
+    if (total_errors() != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test, total_errors());
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    load_config("realistic");
+    set_enable(1'b1);
+    stream("workload");
+    wait_streams();
+    report_figure("decisions_per_kcycle");
+    finish_run(IDLE);
+  endtask
+
+  task automatic run_mixed_lengths();
+    load_config("realistic");
+    set_enable(1'b1);
+    stream("mixed_lengths");
+    wait_streams();
+    report_figure("mixed_decisions_per_kcycle");
+    finish_run(IDLE);
+  endtask
+
+  task automatic run_length_sweep();
+    load_config("sweep");
+    set_enable(1'b1);
+    stream("length_sweep");
+    finish_run(IDLE);
+  endtask
+
+  // each group waits for an empty block, and its first well is held to the latency bound
+  task automatic run_traceback_jobs();
+    int timed [16];
+    int timed_count;
+    timed_count = 0;
+    load_config("realistic");
+    set_enable(1'b1);
+    stream("traceback_jobs");
+    while (!source.done()) begin
+      if (source.paused) begin
+        while (sink.wells < source.wells) begin
+          @(posedge core_clk);
+        end
+        wait_idle();
+        timed[timed_count] = source.wells;
+        timed_count++;
+        source.resume();
+      end
+      @(posedge core_clk);
+    end
+    wait_streams();
+    for (int n = 0; n < timed_count; n++) begin
+      longint latency;
+      int flows;
+      flows = 2 * sink.well_beats[timed[n]];
+      latency = sink.first_cycle[timed[n]] - source.tlast_cycle[timed[n]];
+      $display("INFO well %0d of %0d flows: %0d cycles from last input beat to first output beat", timed[n], flows, latency);
+      if (latency >= 16 * flows + 1500) begin
+        fail($sformatf("well %0d of %0d flows took %0d cycles to its first beat, bound %0d",
+                       timed[n], flows, latency, 16 * flows + 1500));
+      end
+    end
+    finish_run(IDLE);
+  endtask
+
+  task automatic run_ties_and_limits();
+    load_config("realistic_low");
+    set_enable(1'b1);
+    stream("ties_1");
+    wait_streams();
+    set_enable(1'b0);
+    wait_idle();
+    load_config("tie_equal");
+    set_enable(1'b1);
+    stream("ties_2");
+    wait_streams();
+    set_enable(1'b0);
+    wait_idle();
+    load_config("tie_zero");
+    set_enable(1'b1);
+    stream("ties_3");
+    finish_run(IDLE);
+  endtask
+
+  task automatic run_random_backpressure();
+    load_config("random_low");
+    source.gap_percent = 35;
+    source.long_gap_chance = 20;
+    sink.stall_percent = 30;
+    sink.long_stall_chance = 20;
+    set_enable(1'b1);
+    stream("random_backpressure");
+    for (int toggle = 1; toggle <= 4; toggle++) begin
+      wait_source(source.count * toggle / 5);
+      set_enable(1'b0);
+      repeat (100 + 150 * toggle) @(posedge core_clk);
+      set_enable(1'b1);
+    end
+    finish_run(IDLE);
+  endtask
+
+  task automatic refused_accesses();
+    reg_write(PENALTY + 2, 32'h0000_0123, 1'b1);
+    reg_read(PENALTY + 2, 32'h0, 1'b1);
+    reg_write(FLOW_ORDER + 5, 32'h2, 1'b1);
+    reg_read(FLOW_ORDER + 5, 32'h0, 1'b1);
+    reg_write(PHRED + 31, 32'h1, 1'b1);
+    reg_read(PHRED + 31, 32'h0, 1'b1);
+    reg_write(TABLE_0 + 9, 32'h1234_5678, 1'b1);
+    reg_read(TABLE_0 + 9, 32'h0, 1'b1);
+    reg_read(TABLE_1 + 12'h07f, 32'h0, 1'b1);
+    reg_read(INFO, ACS_LANES);
+  endtask
+
+  task automatic table_halves(input logic [11:0] address);
+    logic [31:0] low;
+    logic [31:0] high;
+    low = shadow[address];
+    high = shadow[address + 1];
+    reg_write(address, 32'h5a5a_a5a5);
+    reg_read_shadow(address + 1);
+    reg_read_shadow(address);
+    reg_write(address + 1, 32'h0f0f_f0f0);
+    reg_read_shadow(address);
+    reg_read_shadow(address + 1);
+    reg_write(address, low);
+    reg_write(address + 1, high);
+    reg_read_shadow(address);
+    reg_read_shadow(address + 1);
+  endtask
+
+  task automatic run_registers();
+    logic [11:0] unmapped [10] = '{12'h003, 12'h004, 12'h00f, 12'h060, 12'h0ff, 12'h100, 12'h3ff, 12'h800, 12'ha01, 12'hfff};
+
+    reg_read(CONTROL, 32'h0);
+    reg_read(STATUS, IDLE);
+    reg_read(INFO, ACS_LANES);
+    check_shadow(PENALTY, PHRED + 31);
+
+    reg_write(INFO, 32'h0000_0007, 1'b1);
+    reg_read(INFO, ACS_LANES);
+    foreach (unmapped[n]) begin
+      reg_read(unmapped[n], 32'h0, 1'b1);
+      reg_write(unmapped[n], 32'hffff_ffff, 1'b1);
+    end
+
+    load_config("realistic_low");
+    verify_config("realistic_low");
+
+    // unlisted bits
+    reg_write(PENALTY + 3, 32'hffff_f000 | shadow[PENALTY + 3]);
+    reg_read_shadow(PENALTY + 3);
+    reg_write(FLOW_ORDER + 7, 32'hffff_fffc | shadow[FLOW_ORDER + 7]);
+    reg_read_shadow(FLOW_ORDER + 7);
+    reg_write(PHRED + 9, 32'hffff_ffc0 | shadow[PHRED + 9]);
+    reg_read_shadow(PHRED + 9);
+    reg_write(CONTROL, 32'hffff_fffe);
+    reg_read(CONTROL, 32'h0);
+    reg_write(STATUS, 32'hffff_fffd);
+    reg_read(STATUS, IDLE);
+
+    table_halves(TABLE_0 + 2 * 37);
+    table_halves(TABLE_1 + 2 * 50);
+
+    // enabled and idle
+    reg_write(CONTROL, 32'hffff_ffff);
+    reg_read(CONTROL, 32'h1);
+    refused_accesses();
+    reg_read(STATUS, IDLE);
+
+    // a well in the block, enabled and then disabled
+    stream("registers_1");
+    while (!source.done()) begin
+      @(posedge core_clk);
+    end
+    refused_accesses();
+    set_enable(1'b0);
+    reg_read(STATUS, 32'h0);
+    refused_accesses();
+    wait_idle();
+    reg_read(STATUS, IDLE);
+    check_shadow(PENALTY, PHRED + 31);
+    reg_read_shadow(TABLE_0 + 9);
+    reg_read_shadow(TABLE_1 + 12'h07f);
+
+    set_enable(1'b1);
+    stream("registers_2");
+    finish_run(IDLE);
+  endtask
+
+  task automatic run_overflow_and_disable();
+    logic [31:0] value;
+    load_config("realistic");
+    set_enable(1'b1);
+    stream("overflow_1");
+
+    // 128 beats ending in TLAST, then 129 beats closed at the 128th
+    while (!source.paused) begin
+      @(posedge core_clk);
+    end
+    repeat (10) @(posedge core_clk);
+    reg_read_value(STATUS, value);
+    if (value[1]) begin
+      fail($sformatf("STATUS %08h with OVERFLOW after a 128-beat well that ends in TLAST", value));
+    end
+    source.resume();
+    wait_source(4 + 128 + 2 + 128);
+    repeat (10) @(posedge core_clk);
+    reg_read_value(STATUS, value);
+    if (!value[1]) begin
+      fail($sformatf("STATUS %08h without OVERFLOW after 128 beats without TLAST", value));
+    end
+    wait_streams();
+    wait_idle();
+    reg_read(STATUS, IDLE | OVERFLOW);
+    reg_write(STATUS, 32'hffff_fffd);
+    reg_read(STATUS, IDLE | OVERFLOW);
+    reg_write(STATUS, OVERFLOW);
+    reg_read(STATUS, IDLE);
+
+    // disabled after 40 of 128 beats, new penalties, then the rest
+    stream("overflow_2");
+    while (!source.paused) begin
+      @(posedge core_clk);
+    end
+    set_enable(1'b0);
+    wait_idle();
+    reg_read(STATUS, IDLE | PARTIAL);
+    reg_read_shadow(TABLE_0 + 2 * 17);
+    load_config("penalties_b");
+    verify_config("penalties_b");
+    set_enable(1'b1);
+    source.resume();
+    wait_streams();
+    wait_idle();
+    finish_run(IDLE);
+  endtask
+
+  // Short core resets cutting penalty writes. A write whose acknowledge was seen before the reset
+  // was cleared by it, and every later one must hold its value.
+  task automatic short_core_reset(input int trial);
+    logic [31:0] written [8];
+    realtime acknowledged [8];
+    realtime reset_time;
+    int step;
+    step = 0;
+    reset_time = 0.0;
+    fork
+      begin
+        for (int n = 0; n < 8; n++) begin
+          logic [31:0] read_data;
+          logic error;
+          logic abandoned;
+          step = n;
+          written[n] = 32'((trial * 37 + n * 11 + 1) & 12'hfff);
+          master.access(1'b1, PENALTY + 12'(n), written[n], 1'b0, read_data, error, abandoned);
+          acknowledged[n] = master.ack_seen_time;
+          if (error || read_data !== 32'h0) begin
+            fail($sformatf("penalty write %0d of trial %0d gave reg_err %b reg_rdata %08h", n, trial, error, read_data));
+          end
+        end
+        step = 8;
+      end
+      begin
+        while (step != 3 || !master.outstanding) begin
+          @(posedge core_clk);
+        end
+        repeat (2 * trial) @(posedge core_clk);
+        #1 core_rst_n = 1'b0;
+        reset_time = $realtime;
+        repeat (1 + trial % 2) @(posedge core_clk);
+        #1 core_rst_n = 1'b1;
+      end
+    join
+    shadow_reset();
+    for (int n = 0; n < 8; n++) begin
+      if (acknowledged[n] > reset_time) begin
+        shadow[PENALTY + n] = written[n];
+      end
+    end
+    check_shadow(PENALTY, PENALTY + 15);
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] read_data;
+    logic error;
+    logic abandoned;
+    logic [11:0] address;
+
+    load_config("realistic_low");
+    set_enable(1'b1);
+    stream("core_reset_1");
+    wait_source(1 + 8 + 16 + 128);
+    repeat (10) @(posedge core_clk);
+    reg_read_value(STATUS, read_data);
+    if (!read_data[1]) begin
+      fail($sformatf("STATUS %08h without OVERFLOW after 128 beats without TLAST", read_data));
+    end
+
+    // cut in mid-traffic, then a request and a beat in the first cycle after
+    wait_sink(2 + 16 + 16);
+    if (source.done()) begin
+      fail("input ended before the core reset");
+    end
+    cut_traffic("core_reset_2", 6);
+    master.access(1'b0, STATUS, 32'h0, 1'b1, read_data, error, abandoned);
+    if (read_data !== IDLE || error) begin
+      fail($sformatf("first STATUS after core reset %08h reg_err %b, expected %08h", read_data, error, IDLE));
+    end
+    reg_read(CONTROL, 32'h0);
+    reg_read(INFO, ACS_LANES);
+    check_shadow(PENALTY, PHRED + 31);
+
+    for (int trial = 0; trial < 12; trial++) begin
+      short_core_reset(trial);
+    end
+
+    load_config("realistic_low");
+    set_enable(1'b1);
+
+    // refused table write cut by a core reset
+    wait_sink(6 + 30);
+    address = TABLE_0 + 2 * 12'h52 + 1;
+    fork
+      master.access(1'b1, address, 32'hdead_beef, 1'b0, read_data, error, abandoned);
+      begin
+        wait (master.outstanding);
+        repeat (2) @(posedge cfg_clk);
+        cut_traffic("core_reset_3", 8);
+      end
+    join
+    if (master.ack_seen_time < core_reset_time) begin
+      if (!error) begin
+        fail("table write acknowledged before the reset was not refused");
+      end
+    end else begin
+      if (error || read_data !== 32'h0) begin
+        fail($sformatf("table write cut by core reset gave reg_err %b reg_rdata %08h, expected a write performed after the reset",
+                       error, read_data));
+      end
+      shadow[address] = 32'hdead_beef;
+      shadow_known[address] = 1'b1;
+      reg_read_shadow(address);
+    end
+
+    load_config("realistic_low");
+    set_enable(1'b1);
+    finish_run(IDLE);
+  endtask
+
+  // one-cycle cfg reset after `offset` cycles of a request, then a request at the instant it ends
+  task automatic cut_request(input logic write, input logic [11:0] address, input logic [31:0] data,
+                             input int offset, input logic [11:0] next_address);
+    logic [31:0] read_data;
+    logic error;
+    logic abandoned;
+    logic [31:0] want;
+    logic [31:0] written;
+    logic either;
+    string kind;
+    kind = write ? "write" : "read";
+    fork
+      master.access(write, address, data, 1'b0, read_data, error, abandoned);
+      begin
+        wait (master.outstanding);
+        repeat (offset) @(posedge cfg_clk);
+        cfg_reset_pulse();
+      end
+    join
+    written = data & field_mask(address);
+    if (!abandoned && (error || (!write && configurable(address) && read_data !== shadow[address]))) begin
+      fail($sformatf("access to %03h completed before the cfg reset with %08h reg_err %b", address, read_data, error));
+    end
+    if (write && !abandoned) begin
+      shadow[address] = written;
+    end
+    either = write && abandoned && next_address == address;
+
+    master.access(1'b0, next_address, 32'h0, 1'b1, read_data, error, abandoned);
+    if (next_address == INFO) begin
+      want = ACS_LANES;
+    end else if (next_address == CONTROL) begin
+      want = {31'h0, ~enable_known_off};
+    end else begin
+      want = shadow[next_address];
+    end
+    if (either && read_data === written) begin
+      want = written;
+      shadow[address] = written;
+    end
+    if (error || read_data !== want) begin
+      fail($sformatf("read %03h after a cfg reset cut the %s of %03h at cfg cycle %0d gave %08h reg_err %b, expected %08h",
+                     next_address, kind, address, offset, read_data, error, want));
+    end
+  endtask
+
+  task automatic run_cfg_reset();
+    int typical;
+    logic [31:0] original;
+
+    load_config("realistic_low");
+    reg_read_shadow(PENALTY + 1);
+    typical = master.last_latency;
+
+    // emission-table read, the longest access
+    for (int offset = 0; offset <= typical + 4; offset++) begin
+      cut_request(1'b0, TABLE_1 + 12'((offset * 58 + offset % 2) & 12'h1ff), 32'h0, offset, PENALTY + 12'(offset % 16));
+    end
+
+    // write cut, which the core may or may not have performed
+    original = shadow[PENALTY + 5];
+    for (int offset = 0; offset <= typical + 4; offset++) begin
+      cut_request(1'b1, PENALTY + 5, 32'h0000_0abc, offset, PENALTY + 5);
+      reg_write(PENALTY + 5, original);
+    end
+    check_shadow(PENALTY, PHRED + 31);
+
+    // short accesses during traffic, which a cfg reset must not disturb
+    set_enable(1'b1);
+    stream("cfg_reset");
+    for (int offset = 0; offset <= typical + 4; offset++) begin
+      repeat (500) @(posedge core_clk);
+      cut_request(1'b0, offset % 2 ? CONTROL : STATUS, 32'h0, offset, offset % 2 ? INFO : CONTROL);
+    end
+    finish_run(IDLE);
+  endtask
+
+  initial begin
+    #0;
+    start_run();
+    case (test)
+      "workload": run_workload();
+      "mixed_lengths": run_mixed_lengths();
+      "length_sweep": run_length_sweep();
+      "traceback_jobs": run_traceback_jobs();
+      "ties_and_limits": run_ties_and_limits();
+      "random_backpressure": run_random_backpressure();
+      "registers": run_registers();
+      "overflow_and_disable": run_overflow_and_disable();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
