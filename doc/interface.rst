@@ -95,9 +95,13 @@ cycle. If ``reg_req`` is still high in the cycle after ``reg_ack``, that is a ne
 ``reg_rdata`` is zero for a write and for a refused access.
 
 With both clocks running at their nominal periods and neither reset asserted, a request
-is acknowledged between 4 and 16 ``cfg_clk`` cycles after the first cycle in which
-``reg_req`` is high, the request itself included. Every access is performed by the core in
-the same fixed number of ``core_clk`` cycles.
+is acknowledged between 8 and 14 ``cfg_clk`` cycles after the first cycle in which
+``reg_req`` is high, the request itself included. The port is ready for a new request from
+the sixth cycle after ``reg_ack``. A request raised then or later is acknowledged in its
+8th cycle, or in its 9th or 10th when a synchronizer resolves late. A request raised
+sooner waits for the previous handshake to return first. Every access is performed by the
+core in 7 ``core_clk`` cycles, counted from the first cycle in which the core sees the
+request.
 
 Register map
 ~~~~~~~~~~~~

@@ -357,7 +357,8 @@ hold of the well buffers gives. The RTL carries an assertion that the writer nev
 overwrites a record that a queued or running job still needs.
 
 When the last call of a well has been written the buffer is complete. Buffers drain in
-input order. A buffer is free in the cycle after its last drain read.
+input order. A buffer is free in the cycle after its last drain read is performed at the
+macro.
 
 Output
 ~~~~~~
@@ -455,9 +456,10 @@ Signal              Width  From       Meaning
                                       ``16b+15:16b``
 ==================  =====  =========  ==================================================
 
-``next_ready`` falls in the cycle after ``take``. A ``signal_read`` issued in cycle ``n``
-is always performed in ``n + 1`` and its data is in ``read_data`` from ``n + 3`` until the
-next read of that buffer.
+``next_ready`` falls in the cycle after ``take``. The signal read of flow 0 is issued in
+the cycle of ``take``, while the buffer is still waiting. A ``signal_read`` issued in cycle
+``n`` is always performed in ``n + 1`` and its data is in ``read_data`` from ``n + 3``
+until the next read of that buffer.
 
 ``decoder_core`` to ``traceback``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
