@@ -205,20 +205,22 @@ I      issue        slot, slot cycle, flow index, buffer; emission-table entry a
                     address formed (a signal read only at ``t = 0``)
 I+1    (pins)       SRAM pin registers
 I+2    (read)       SRAM access, captured at the macro pins (not counted in the balance)
-I+3    E1           signal carried to the lanes, ``x - mu``, saturation, first square levels
-I+4    E2 / A1      rest of the square, first weight levels / predecessor select,
-                    penalty add, first compare level
-I+5    E3 / A2      rest of the product, 14 bits kept, offset added / second and third
-                    compare levels, runner-up and pointer
-I+6    A3           subtract ``m``, add ``e``, saturate, margin, metric written
-I+7                 survivor bytes and metric minimum registered
+I+3    E1           signal carried to the lanes, ``x - mu``, saturation flags
+I+4    E2 / A1      magnitude and square / predecessor select, penalty add, first compare
+                    level
+I+5    E3 / A2      weight product with ``o - m`` added above the shift, giving ``e - m`` /
+                    second and third compare levels, runner-up and pointer
+I+6    A3           add ``e - m``, saturate, margin, metric written
+I+7                 minimum of the slot cycle's states
+I+8                 survivor bytes and, after the last slot cycle, the flow results
 =====  ===========  =====================================================================
 
 The metric of slot cycle ``t`` is read at A1 in cycle ``I + 4`` and written at the end of
-A3 in cycle ``I + 6``. A slot's next flow is issued ``2T`` cycles later. The running
-minimum of a flow is complete at the end of cycle ``I0 + 6 + (T - 1)`` for the flow issued
-from ``I0``, and the next flow's first A3 is in cycle ``I0 + 2T + 6``, so with four lanes
-the recursion uses 3 of its 8 allowed cycles and the minimum has 8 cycles to spare.
+A3 in cycle ``I + 6``, so the recursion takes 3 of its 8 allowed cycles. A slot's next
+flow is issued ``2T`` cycles later. Subtracting ``m`` in the emission path rather than in
+A3 keeps A3 short. The running minimum of a flow issued from ``I0`` is complete at the end
+of cycle ``I0 + T + 6``, and the next flow of the slot uses it in E3 at ``I0 + 2T + 5``,
+so with four lanes it has 5 cycles to spare.
 
 Metric store
 ~~~~~~~~~~~~
@@ -467,7 +469,7 @@ until the next read of that buffer.
 ===================  ==============  =====================================================
 Signal               Width           Meaning
 ===================  ==============  =====================================================
-``survivor_valid``   1               A3 results of one slot cycle, registered (cycle I+7)
+``survivor_valid``   1               A3 results of one slot cycle, registered (cycle I+8)
 ``survivor_slot``    1
 ``survivor_cycle``   4               slot cycle ``t``
 ``survivor_pointer`` 3 x ACS_LANES   lane ``k`` in bits ``3k+2:3k``

@@ -104,14 +104,7 @@ module metric_store #(
       end
     end
 
-    always_comb begin
-      case ({slot_bit, bank_bit})
-        2'b00: entry = metrics[0][0][state];
-        2'b01: entry = metrics[0][1][state];
-        2'b10: entry = metrics[1][0][state];
-        default: entry = metrics[1][1][state];
-      endcase
-    end
+    assign entry = slot_bit ? (bank_bit ? metrics[1][1][state] : metrics[1][0][state]) : (bank_bit ? metrics[0][1][state] : metrics[0][0][state]);
 
     // flow 0 reads the initial pattern, 0 in phase class 0 and 65535 elsewhere
     for (genvar half = 0; half < 2; half++) begin : initial_pattern
