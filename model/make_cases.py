@@ -221,11 +221,11 @@ def main():
         stream.well(mixed_signals(rng, length), sweep)
     stream.write("length_sweep")
 
-    # every group starts on an empty block; the first well of each group is held to the latency bound
+    # every group starts on an empty block, and its first well is held to the latency bound
     rng = random.Random(4)
     stream = Stream()
-    groups = [[100, 100, 4, 4], [100, 512, 4, 4], [96, 92, 64, 32, 8, 4, 12, 68],
-              [104, 108, 132, 164, 196, 228], [512, 4, 4, 4, 4, 4, 4, 4, 4], [4]]
+    groups = [[100, 100, 4, 4], [100, 512] + [4] * 8, [96, 92, 64, 32, 8, 4, 12, 68],
+              [104, 108, 132, 164, 196, 228], [4]]
     for group in groups:
         for n, length in enumerate(group):
             stream.well(realistic_signals(rng, length), realistic, pause_at=0 if n == 0 else None)

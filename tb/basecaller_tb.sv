@@ -405,14 +405,27 @@ module basecaller_tb;
     wait_streams();
     repeat (300) @(posedge core_clk);
     reg_read(STATUS, status);
-    $display("INFO %0d core_clk cycles, %0d beats in, %0d beats out, %0d register accesses, latency %0d to %0d cfg_clk cycles",
-             cycle, source.accepted, sink.received, master.accesses, master.latency_low, master.latency_high);
+    $display("INFO %0d core_clk cycles, %0d beats in, %0d beats out, %0d register accesses, latency %0d to %0d cfg_clk cycles, up to %0d after a reset",
+             cycle, source.accepted, sink.received, master.accesses, master.latency_low, master.latency_high, master.recovery_high);
     if (total_errors() != 0) begin
       $display("BENCH FAIL %s: %0d errors", test, total_errors());
     end else begin
       $display("BENCH PASS");
     end
     $finish;
+  endtask
+
+  // for a well that entered an empty block, with a sink that is always ready
+  task automatic check_latency(input int well);
+    longint latency;
+    int flows;
+    flows = 2 * sink.well_beats[well];
+    latency = sink.first_cycle[well] - source.tlast_cycle[well];
+    $display("INFO well %0d of %0d flows: %0d cycles from last input beat to first output beat", well, flows, latency);
+    if (latency >= 16 * flows + 1500) begin
+      fail($sformatf("well %0d of %0d flows took %0d cycles to its first beat, bound %0d",
+                     well, flows, latency, 16 * flows + 1500));
+    end
   endtask
 
   // runs
@@ -422,6 +435,7 @@ module basecaller_tb;
     set_enable(1'b1);
     stream("workload");
     wait_streams();
+    check_latency(0);
     report_figure("decisions_per_kcycle");
     finish_run(IDLE);
   endtask
@@ -464,15 +478,7 @@ module basecaller_tb;
     end
     wait_streams();
     for (int n = 0; n < timed_count; n++) begin
-      longint latency;
-      int flows;
-      flows = 2 * sink.well_beats[timed[n]];
-      latency = sink.first_cycle[timed[n]] - source.tlast_cycle[timed[n]];
-      $display("INFO well %0d of %0d flows: %0d cycles from last input beat to first output beat", timed[n], flows, latency);
-      if (latency >= 16 * flows + 1500) begin
-        fail($sformatf("well %0d of %0d flows took %0d cycles to its first beat, bound %0d",
-                       timed[n], flows, latency, 16 * flows + 1500));
-      end
+      check_latency(timed[n]);
     end
     finish_run(IDLE);
   endtask
@@ -650,8 +656,8 @@ module basecaller_tb;
     finish_run(IDLE);
   endtask
 
-  // Short core resets cutting penalty writes. A write whose acknowledge was seen before the reset
-  // was cleared by it, and every later one must hold its value.
+  // short core resets in penalty-write traffic. a write acknowledged before the reset is cleared
+  // by it, and every later one must hold its value.
   task automatic short_core_reset(input int trial);
     logic [31:0] written [8];
     realtime acknowledged [8];

@@ -34,6 +34,7 @@ module reg_master (
   int latency_low = 1000;
   int latency_high = 0;
   int last_latency = 0;
+  int recovery_high = 0;
   realtime request_time = 0.0;
   int errors = 0;
 
@@ -92,10 +93,9 @@ module reg_master (
     err_sampled <= reg_err;
   end
 
-  // A request that ends in a cfg reset is abandoned, as a requester reset with the port would do.
-  // Inputs change 1 ns after the cfg_clk edge, because Verilator runs a non-blocking assignment
-  // in a task called from an initial block as a blocking one, which would race the port's flops.
-  // Set immediate to raise the request at once, for example at the instant a reset is released.
+  // inputs change 1 ns after the cfg_clk edge, because verilator runs a non-blocking assignment in
+  // a task called from an initial block as a blocking one, which would race the port's flops.
+  // a request cut by a cfg reset is abandoned, as a requester reset with the port would drop it.
   task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data,
                         input logic immediate, output logic [31:0] read_data, output logic error,
                         output logic abandoned);
@@ -155,6 +155,9 @@ module reg_master (
     end
     last_latency = latency;
     accesses++;
+    if (!bounded && latency > recovery_high) begin
+      recovery_high = latency;
+    end
     if (bounded && core_resets == core_resets_at_start && cfg_resets == cfg_resets_at_start) begin
       if (latency < latency_low) latency_low = latency;
       if (latency > latency_high) latency_high = latency;
