@@ -1,0 +1,111 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+export TMPDIR := /tmp
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+
+DESIGN_CONFIG := $(CURDIR)/flow/config.mk
+include $(DESIGN_CONFIG)
+
+# physical flow
+
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+LOGS := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+STAMPS := $(RESULTS)/stamps
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+
+# a stage runs again only when the digest of its input files, its settings and the
+# stamp of the stage before it differs from its own stamp. file dates play no part,
+# so a touched file or a fresh checkout of the same tree reruns nothing
+define run_stage
+	@mkdir -p $(STAMPS)
+	@digest=$$( { cat $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$digest" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, $(RESULTS) kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  $(ORFS) $(4) && echo $$digest > $(STAMPS)/$(1); \
+	fi
+endef
+
+SYNTH_FILES = $(VERILOG_FILES) $(SDC_FILE) flow/synth.tcl
+SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES SYNTH_HDL_FRONTEND ABC_AREA SYNTH_MEMORY_MAX_BITS SRAM_MACROS CORNERS \
+  SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE
+
+FLOORPLAN_FILES = $(STAMPS)/synth $(addprefix flow/,floorplan.tcl scan.tcl tracks.tcl macros.tcl pdn.tcl)
+FLOORPLAN_SETTINGS = BLOCK_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN REMOVE_ABC_BUFFERS SCAN_FLOP \
+  CHANNEL_WIDTH MACRO_PLACE_HALO
+
+PLACE_FILES = $(STAMPS)/floorplan $(addprefix flow/,pins.tcl place.tcl)
+PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+.PHONY: synth floorplan place
+synth:
+	$(call run_stage,synth,$(SYNTH_FILES),$(SYNTH_SETTINGS),do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_FILES),$(FLOORPLAN_SETTINGS),do-floorplan)
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_FILES),$(PLACE_SETTINGS),do-place)
+
+# cell count per unit, synthesized with the hierarchy kept
+
+COUNT_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/count
+STDCELL_SLOW_LIB = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+COUNT_YOSYS = read_liberty -lib $(ADDITIONAL_SLOW_LIBS); read_verilog $(COUNT_RESULTS)/1_2_yosys.v; \
+  hierarchy -top $(DESIGN_NAME); tee -q -o $(COUNT_RESULTS)/stat.json stat -json -liberty $(STDCELL_SLOW_LIB)
+
+.PHONY: count
+count:
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=count SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+	yosys -q -p '$(COUNT_YOSYS)'
+	python3 flow/count.py $(COUNT_RESULTS)/stat.json
+
+# checks
+
+FLOORPLAN_CHECK = openroad -python -exit scripts/check_floorplan.py
+
+.PHONY: check-floorplan check-floorplan-selftest ci-place
+check-floorplan: place
+	$(FLOORPLAN_CHECK) $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_place.odb
+
+check-floorplan-selftest: place
+	mkdir -p $(FLOW_WORK)/selftest
+	openroad -python -exit scripts/check_floorplan.py --break $(RESULTS)/3_place.odb $(FLOW_WORK)/selftest/broken.odb
+	! MAX_ROUTING_LAYER=TopMetal1 $(FLOORPLAN_CHECK) $(RESULTS)/2_1_floorplan.odb $(FLOW_WORK)/selftest/broken.odb
+
+# the flow's logs must hold no constraint that matched nothing and no grid or
+# database warning, and the placed design is checked afresh against each mode
+CI_LOG_ERRORS = not found|no valid objects|\[(WARNING|ERROR) (PDN|PSM|ODB)-
+
+ci-place: place
+	! grep -E '$(CI_LOG_ERRORS)' $(LOGS)/2_*.log $(LOGS)/3_*.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_place.tcl RUN_LOG_NAME_STEM=ci_func \
+	  MODE_SDC=$(CURDIR)/constraints/func.sdc CHECK_LAYOUT=1
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_place.tcl RUN_LOG_NAME_STEM=ci_shift \
+	  MODE_SDC=$(CURDIR)/constraints/shift.sdc CHECK_LAYOUT=0
+	! grep -E '$(CI_LOG_ERRORS)' $(LOGS)/ci_func.log $(LOGS)/ci_shift.log
+	$(FLOORPLAN_CHECK) $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_place.odb
+
+# pictures
+
+PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/$(PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef)
+
+.PHONY: images
+images: place
+	mkdir -p $(REPORTS)
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def \
+	  openroad -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+	FLOW_LEFS="$(PLATFORM_LEFS) $(ADDITIONAL_LEFS)" \
+	  klayout -b -r flow/image.py -rd def=$(RESULTS)/3_place.def -rd png=$(REPORTS)/3_place.png
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_WORK)/objects/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)

@@ -1,0 +1,55 @@
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = basecaller
+export PLATFORM = ihp-sg13g2
+
+# design
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# corners, with synthesis mapped at the slow one
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export SYNTH_MEMORY_MAX_BITS = 8192
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth.tcl
+
+# floorplan
+export BLOCK_UTILIZATION = 53
+export DIE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 17.5
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export SCAN_FLOP = sg13g2_sdfrbpq_1
+
+# macros
+export CHANNEL_WIDTH = 80
+export MACRO_PLACE_HALO = 20 20
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl

@@ -1,0 +1,13 @@
+# setup repair at placement
+
+# the constraints carry the sign-off derates and uncertainty, so slack here reads
+# as sign-off's. hold is left to the clock tree stage, where the memories are
+# clocked early and most hold misses at their inputs go away
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
