@@ -42,7 +42,7 @@ FLOORPLAN_FILES = $(STAMPS)/synth $(addprefix flow/,floorplan.tcl scan.tcl track
 FLOORPLAN_SETTINGS = BLOCK_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN REMOVE_ABC_BUFFERS SCAN_FLOP \
   CHANNEL_WIDTH MACRO_PLACE_HALO
 
-PLACE_FILES = $(STAMPS)/floorplan $(addprefix flow/,pins.tcl place.tcl)
+PLACE_FILES = $(STAMPS)/floorplan $(addprefix flow/,pins.tcl place.tcl clone.tcl)
 PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 .PHONY: synth floorplan place
@@ -109,3 +109,26 @@ images: place
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_WORK)/objects/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+
+# function and constraint checks
+
+SIGNOFF_CONFIG = signoff/basecaller.toml
+PLACED_ODB = $(RESULTS)/3_place.odb
+
+.PHONY: model-test signoff-function signoff-early fanout stages ci
+model-test:
+	python3 -m pytest -q model
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j 4
+
+fanout: place
+	ODB=$(PLACED_ODB) openroad -exit -no_splash scripts/fanout_report.tcl
+
+stages: place
+	python3 scripts/stage_table.py $(PLACED_ODB) --sdc constraints/func.sdc --threads 4
+
+ci: model-test signoff-function ci-place signoff-early fanout stages

@@ -6,6 +6,13 @@
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
+
+# registers still over 24 loads are cloned by location, then setup is repaired
+# again because the clones move loads and their drivers
+source [file join [file dirname [info script]] clone.tcl]
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
