@@ -131,4 +131,62 @@ fanout: place
 stages: place
 	python3 scripts/stage_table.py $(PLACED_ODB) --sdc constraints/func.sdc --threads 4
 
-ci: model-test signoff-function ci-place signoff-early fanout stages
+# each own check is seen to fail: a fanout limit of 2, and a stage whose end
+# registers match nothing
+.PHONY: checks-selftest
+checks-selftest: place
+	! ODB=$(PLACED_ODB) FANOUT_LIMIT=2 openroad -exit -no_splash scripts/fanout_report.tcl > $(FLOW_WORK)/selftest_fanout.log 2>&1
+	grep -q 'fanout: FAIL' $(FLOW_WORK)/selftest_fanout.log
+	! python3 scripts/stage_table.py $(PLACED_ODB) --sdc constraints/func.sdc --stage 'A3=no_such_register*' > $(FLOW_WORK)/selftest_stages.log 2>&1
+
+ci: model-test signoff-function ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest
+
+# scan chains, clock tree, routing and the final database
+
+CTS_FILES = $(STAMPS)/place $(CONSTRAINTS_SDC) $(addprefix flow/,scan_chains.tcl cts_pre.tcl cts_post.tcl)
+CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING MEMORY_CLOCK_LEAD HOLD_SLACK_MARGIN
+
+GRT_FILES = $(STAMPS)/cts flow/global_route_pre.tcl
+GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN
+
+ROUTE_FILES = $(STAMPS)/grt
+ROUTE_SETTINGS = FILL_CELLS
+
+FINISH_FILES = $(STAMPS)/route
+FINISH_SETTINGS = ADDITIONAL_GDS
+
+.PHONY: cts grt route finish
+cts: place
+	$(call run_stage,cts,$(CTS_FILES),$(CTS_SETTINGS),do-cts)
+
+grt: cts
+	$(call run_stage,grt,$(GRT_FILES),$(GRT_SETTINGS),do-5_1_grt)
+
+route: grt
+	$(call run_stage,route,$(ROUTE_FILES),$(ROUTE_SETTINGS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+finish: route
+	$(call run_stage,finish,$(FINISH_FILES),$(FINISH_SETTINGS),do-finish do-gds)
+
+.PHONY: route-image
+route-image: finish
+	FLOW_LEFS="$(PLATFORM_LEFS) $(ADDITIONAL_LEFS)" \
+	  klayout -b -r flow/image.py -rd def=$(RESULTS)/6_final.def -rd png=$(REPORTS)/6_final.png
+
+# sign-off
+
+# every check runs even after one has failed, and the target fails at the end
+ROUTED_ODB = $(RESULTS)/6_final.odb
+SIGNOFF_OUT = build/signoff/full
+
+.PHONY: signoff
+signoff: finish
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	python3 scripts/stage_table.py $(ROUTED_ODB) --sdc constraints/func.sdc \
+	  --spef $(RESULTS)/6_final.spef --threads 4 || status=1; \
+	ODB=$(ROUTED_ODB) openroad -exit -no_splash scripts/fanout_report.tcl || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	exit $$status

@@ -43,3 +43,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and shift only with scan_en high; functional mode holds it low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_port_cfg.request", "reg_port_core.acknowledge"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a bit_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["core_reset.first_stage", "core_reset.second_stage", "core_reset_cfg.first_stage", "core_reset_cfg.second_stage"]
+reason = "the core reset pin, released through reset_sync on core_clk and on cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["cfg_reset.first_stage", "cfg_reset.second_stage"]
+reason = "the register-port reset pin, released through reset_sync on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_port_cfg.hold_address", "reg_port_cfg.hold_write", "reg_port_cfg.hold_write_data"]
+to = ["reg_port_core.access_address", "reg_port_core.access_write", "reg_port_core.access_write_data"]
+reason = "request fields held stable while the request level travels; the core registers them when its synchronized request first rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_port_core.hold_read_data", "reg_port_core.hold_error"]
+to = ["reg_port_cfg.reg_rdata", "reg_port_cfg.reg_err"]
+reason = "read data and error held while the acknowledge level is high; the cfg side takes them when its synchronized acknowledge first rises"
