@@ -139,7 +139,25 @@ checks-selftest: place
 	grep -q 'fanout: FAIL' $(FLOW_WORK)/selftest_fanout.log
 	! python3 scripts/stage_table.py $(PLACED_ODB) --sdc constraints/func.sdc --stage 'A3=no_such_register*' > $(FLOW_WORK)/selftest_stages.log 2>&1
 
-ci: model-test signoff-function ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest
+# own simulation checks
+
+VERIF = build/verif
+
+.PHONY: xcheck lint-lanes verif-selftest
+xcheck:
+	scripts/xcheck
+
+lint-lanes:
+	scripts/lint_lanes 4 2
+
+verif-selftest:
+	mkdir -p $(VERIF)
+	! scripts/xcheck +float=reg_addr > $(VERIF)/selftest_xcheck.log 2>&1
+	grep -q 'xcheck: FAIL, reg_err is x' $(VERIF)/selftest_xcheck.log
+	! scripts/lint_lanes 8 > $(VERIF)/selftest_lanes.log 2>&1
+	grep -q 'lint_lanes: ACS_LANES=8 FAIL' $(VERIF)/selftest_lanes.log
+
+ci: model-test lint-lanes xcheck verif-selftest signoff-function ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest
 
 # scan chains, clock tree, routing and the final database
 
