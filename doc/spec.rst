@@ -415,6 +415,79 @@ stage. In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both reset
 inactive. In mode ``func`` both are 0. The scan ports are declared in the RTL with
 ``scan_out`` tied low, and are connected when the chains are stitched.
 
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized for 53% starting utilization, counting the standard-cell area after
+scan replacement and the macros. The first synthesis gives 674,705 um2 of cells and the
+macros 667,803 um2, so the core needs 2,533,000 um2. The die is 1.6 times as wide as it
+is tall, with the kit's 17.5 um core margin (rounded to the site grid), which gives
+``(1.6 H - 35)(H - 35) = 2,533,000`` and ``H = 1,287`` um. On the grid the die is
+2060.80 x 1288.00 um and the core 2025.12 x 1251.18 um (52.98% at the floorplan).
+``flow/floorplan.tcl`` repeats this derivation from the synthesized netlist, so the
+outline follows the design until it is fixed at RTL freeze.
+
+Macros
+~~~~~~
+
+The data flow runs west to east, and the macros form two strips with their pins facing
+the middle band.
+
+=========================  ==============================================  ===========
+Place                      Macros                                          Orientation
+=========================  ==============================================  ===========
+north strip, flush with    ``well_buffer[0]``, ``emission_table[0]``,      pins down
+the core's top edge        ``survivor_ring[0]``
+south strip, 80 um above   ``well_buffer[3]``, ``emission_table[1]``,      pins up
+the core's bottom edge     ``survivor_ring[1]``
+west of the middle band    ``well_buffer[1]`` (pins down) over             facing
+                           ``well_buffer[2]`` (pins up)
+=========================  ==============================================  ===========
+
+The strips hold 236.80 + 784.48 + 784.48 = 1,805.76 um of macros with the outer macros
+flush with the core's east and west edges, so each strip has two gaps of
+(2,025.12 - 1,805.76) / 2 = 109.68 um, against the 40 um that the south-strip wiring
+needs and the 80 um channel minimum. Between the north strip and the south strip the
+middle band is 788.5 um high at the ring columns. At the west edge the two inner well
+buffers leave a 245.8 um opening for the ``s_axis`` pins and their capture registers.
+Every macro has a 20 um keep-out. The north-strip gaps lead only to the core edge and
+are blocked, and the south-strip gaps carry soft blockages at placement.
+
+Pins
+~~~~
+
+``s_axis_*`` (67 pins) are on the west edge in the opening between the inner well
+buffers, ``m_axis_*`` (35 pins) on the east edge across the middle band, and the clocks,
+resets, ``reg_*``, ``test_mode`` and ``scan_*`` (100 pins) on the south edge, with
+``core_clk`` and ``core_rst_n`` below the gap between ``emission_table[1]`` and
+``survivor_ring[1]``. Signals route on Metal2 to Metal5.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails run along the cell rows. TopMetal1 straps, 2.2 um wide at a 75.6 um pitch,
+run vertically over the whole core and are the block's supply pins. A macro's ``VDD!``
+pins on Metal4 lie only in the 38.8 um band along its pin edge and ``VDDARRAY!`` from
+45.5 um to its far edge, so each macro gets Metal5 straps (4 um every 10 um, ``VDD`` and
+``VSS`` alternating) placed inside each of its bands by ``flow/pdn.tcl`` from the
+macro's own pin shapes. Core Metal5 straps parallel to the rails would block the rails'
+via stacks to TopMetal1, so Metal5 carries supply over the macros only. TopMetal2 is
+left to the chip.
+
+Clocking
+~~~~~~~~
+
+``core_clk`` enters at the south pin, through the gap between ``emission_table[1]`` and
+``survivor_ring[1]``, and its tree has leaves of at most 8 loads (the library's fanout
+limit). The eight macros' clock pins hang on a branch of their own that reaches them
+about 0.8 ns before the registers' mean arrival, because their input hold time is up to
+1.05 ns at the slow corner and their input setup allows the early edge. Registers on
+port paths stay within 500 ps of the mean arrival. ``cfg_clk`` stays in the south
+channel with the ``cfg_clk`` side of the register port.
+
 RTL units and their connections
 -------------------------------
 
