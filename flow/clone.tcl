@@ -187,15 +187,21 @@ for {set round 1} {$round <= 3} {incr round} {
       lassign [dict get $start $name] slack_before d_slack_before
     }
 
-    # an unstitched scan input loops to its own Q and stays there, one load of every copy
+    lassign [tree $q_net 0] loads repeaters
+
+    # an unstitched scan input loops to its own Q, directly or through a buffer that
+    # repair added, and every copy keeps that loop as one of its loads
     set scan_input [$inst findITerm SCD]
-    set own_scan [expr {$scan_input ne "NULL" && [$scan_input getNet] eq $q_net}]
+    set own_scan 0
+    foreach load $loads {
+      if {[lindex $load 0] eq $scan_input} {
+        set own_scan 1
+      }
+    }
     set capacity [expr {$::clone_limit - $own_scan}]
     if {$capacity < 1} {
       error "a limit of $::clone_limit leaves no room for the loads of $name"
     }
-
-    lassign [tree $q_net 0] loads repeaters
     set points {}
     foreach load $loads {
       lassign $load iterm parity
@@ -226,6 +232,9 @@ for {set round 1} {$round <= 3} {incr round} {
         odb::dbNet_destroy $net
       }
       odb::dbInst_destroy $repeater
+    }
+    if {$own_scan} {
+      $scan_input connect $q_net
     }
 
     set count [expr {([llength $points] + $capacity - 1) / $capacity}]
