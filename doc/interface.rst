@@ -193,9 +193,9 @@ request while the core is in reset.
 
 A cfg reset clears only the ``cfg_clk`` side of the register port. ``reg_ack`` is low while
 it is asserted. A request in flight is abandoned: the core completes it or not, and no
-acknowledge is given for it. After the reset the port starts no new request until the
-core has been seen idle for 8 ``cfg_clk`` cycles, so a late acknowledge of the abandoned
-request is never taken for a new one. A request raised in the first cycle after the
+acknowledge is given for it. After the reset the port starts no new request until its
+synchronized acknowledge has read low for 8 consecutive ``cfg_clk`` cycles, so a late
+acknowledge of the abandoned request is never taken for a new one. A request raised in the first cycle after the
 reset is held and performed after that wait.
 
 Test mode
