@@ -131,6 +131,13 @@ fanout: place
 stages: place
 	python3 scripts/stage_table.py $(PLACED_ODB) --sdc constraints/func.sdc --threads 4
 
+# feed points of the static drop analysis, where the chip's straps cross the
+# block's supply pins (regenerate after a change of the grid and commit)
+.PHONY: power-sources
+power-sources: floorplan
+	ODB=$(RESULTS)/2_floorplan.odb OUT=signoff/power_sources.toml \
+	  openroad -exit -no_splash scripts/power_sources.tcl
+
 # each own check is seen to fail: a fanout limit of 2, and a stage whose end
 # registers match nothing
 .PHONY: checks-selftest
@@ -164,7 +171,7 @@ ci: model-test lint-lanes xcheck verif-selftest signoff-function ci-place signof
 CTS_FILES = $(STAMPS)/place $(CONSTRAINTS_SDC) $(addprefix flow/,scan_chains.tcl cts_pre.tcl cts_post.tcl)
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING MEMORY_CLOCK_LEAD HOLD_SLACK_MARGIN
 
-GRT_FILES = $(STAMPS)/cts flow/global_route_pre.tcl
+GRT_FILES = $(STAMPS)/cts flow/global_route_pre.tcl flow/global_route_post.tcl
 GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN
 
 ROUTE_FILES = $(STAMPS)/grt
@@ -193,14 +200,15 @@ route-image: finish
 
 # sign-off
 
-# every check runs even after one has failed, and the target fails at the end
+# every check runs even after one has failed, and the target fails at the end.
+# the floorplan check reads the routed database, where the chains are stitched
 ROUTED_ODB = $(RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/full
 
 .PHONY: signoff
 signoff: finish
 	status=0; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(FLOORPLAN_CHECK) $(RESULTS)/2_1_floorplan.odb $(ROUTED_ODB) || status=1; \
 	python3 scripts/stage_table.py $(ROUTED_ODB) --sdc constraints/func.sdc \
 	  --spef $(RESULTS)/6_final.spef --threads 4 || status=1; \
 	ODB=$(ROUTED_ODB) openroad -exit -no_splash scripts/fanout_report.tcl || status=1; \

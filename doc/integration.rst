@@ -33,7 +33,11 @@ Power
 they are the block's supply pins. Metal1 rails feed them through via stacks. Each memory
 has Metal5 straps placed inside its own ``VDD!`` and ``VDDARRAY!`` bands, so that no band
 depends on a global pitch. The chip connects the block where its TopMetal2 straps cross
-the TopMetal1 pins.
+the TopMetal1 pins. The static drop analysis assumes horizontal chip straps, ``VDD`` and
+``VSS`` alternating, each net every 200 um, the first ``VDD`` strap 50 um and the first
+``VSS`` strap 150 um above the die's lower edge. ``scripts/power_sources.tcl`` writes
+the crossings (189 for ``VDD``, 162 for ``VSS``) into ``signoff/power_sources.toml``. A
+chip grid with a wider pitch must be analysed again.
 
 The specification allows 3% static drop per rail. The drop of the chip's own grid adds
 to the block's, so the chip must keep its share of the supply drop to what remains.

@@ -1,4 +1,4 @@
-include = "signoff/basecaller.limits.toml"
+include = ["signoff/basecaller.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
