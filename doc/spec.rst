@@ -4,9 +4,9 @@ Aberlour-BC base caller specification
 The ``basecaller`` block decodes wells of flow signals into homopolymer calls with a
 32-state Viterbi decoder and a per-flow quality. It is hardened flat on IHP SG13G2 at
 118 MHz (``core_clk``, 8.47 ns) with a 50 MHz register port (``cfg_clk``), and the chip
-places it four times. It contains eight SRAM macros and about 33,000 standard cells. The
-ports, the register map and the behaviour seen at them are given in the interface
-specification (``doc/interface.rst``). This document gives the decoding rules, the
+places it four times. It contains eight SRAM macros and about 33,000 standard cells
+(44,000 as built). The ports, the register map and the behaviour seen at them are given
+in the Aberlour-BC interface specification. This document gives the decoding rules, the
 units, the pipeline, the memories, the well life cycle, and the physical plan.
 
 The decoder follows the structure of the nanopore HMM basecaller described in *Low power
@@ -139,7 +139,7 @@ Unit (module)             Contents                                              
 ``config_regs``
 ========================  ================================================================  ============
 
-The planned cell counts are the requirements' own. The count of the first synthesis is
+The planned cell counts are the specification's own. The count of the first synthesis is
 recorded in ``runs/``.
 
 Wrappers
