@@ -164,6 +164,17 @@ verif-selftest:
 	! scripts/lint_lanes 8 > $(VERIF)/selftest_lanes.log 2>&1
 	grep -q 'lint_lanes: ACS_LANES=8 FAIL' $(VERIF)/selftest_lanes.log
 
+SCAN_SIM = scripts/scan_sim --odb $(ROUTED_ODB) --chains $(RESULTS)/scan_chains.txt
+
+.PHONY: scan-sim scan-sim-selftest
+scan-sim: finish
+	$(SCAN_SIM)
+
+scan-sim-selftest: finish
+	mkdir -p $(VERIF)
+	! $(SCAN_SIM) --cut 3 --work $(VERIF)/scan_sim_cut > $(VERIF)/selftest_scan_sim.log 2>&1
+	grep -q 'scan_sim: chain 3 FAIL' $(VERIF)/selftest_scan_sim.log
+
 ci: model-test lint-lanes xcheck verif-selftest signoff-function ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest
 
 # scan chains, clock tree, routing and the final database

@@ -45,6 +45,20 @@ set_input_delay {*}$cfg_outside -min 0.0 $reg_inputs
 set_output_delay {*}$cfg_outside -max 8.0 $reg_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $reg_outputs
 
+# scan ports, south edge
+# scan_en holds the chains off in this mode, but the stitched ports still reach
+# flops, so they take the register port's 40% share of their chain's clock
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 3.4 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 3.4 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$cfg_outside -max 8.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$cfg_outside -max 8.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
+
 # resets
 
 # core_rst_n is asserted asynchronously and released through reset_sync on both

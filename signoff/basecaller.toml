@@ -74,3 +74,8 @@ scheme = "qualified"
 from = ["reg_port_core.hold_read_data", "reg_port_core.hold_error"]
 to = ["reg_port_cfg.reg_rdata", "reg_port_cfg.reg_err"]
 reason = "read data and error held while the acknowledge level is high; the cfg side takes them when its synchronized acknowledge first rises"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[9]", "m_axis_tdata[10]", "m_axis_tdata[11]", "m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]", "m_axis_tdata[25]", "m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "bits 15:9 and 31:25 of a call beat are zero by the interface specification"

@@ -1,0 +1,9 @@
+# metal2 carries most pin access and crowds the detailed router, so the global
+# router leaves it more room than the upper layers. set here rather than at the
+# floorplan because the placer reads the adjustments too
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
