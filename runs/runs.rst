@@ -39,3 +39,13 @@ standard-cell area without macros.
      - not run
      - 723,534
      - ``place_clone.rst``, ``place_base.rst``
+   * - route-1
+     - 2389e5b
+     - routed, GDS
+     - +0.01
+     - 0
+     - -0.07 (6 endpoints)
+     - 0
+     - 0 (router)
+     - not measured
+     - ``route_base.rst``

@@ -7,25 +7,29 @@ on a 32-bit AXI4-Stream, and is configured through a request/acknowledge registe
 on its own clock. It is hardened flat on IHP SG13G2 at 118 MHz with eight SRAM macros
 and about 44,000 standard cells, and the chip places it four times.
 
-![Placed design, run place-2](runs/place_base.png)
+![Routed design, run route-1](runs/route_base.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement
-are complete at full size. Clock-tree synthesis, routing, the GDS and the full sign-off
-run are not done yet, so every layout and timing check of `signoff` after placement is
-still open. The figures below come from commit 36ad902 (runs place-2 and the function
-checks); `runs/runs.rst` lists every run.
+The design is **not signed off**. The RTL, the testbench and the flow are complete at
+full size, and the first full pass has reached a routed database and its GDS (run
+route-1). The full `signoff run` on that database had not finished when these figures
+were recorded, so sign-off's own timing, power, IR, DRC, LVS and equivalence results are
+not yet known. The figures below come from commit 2389e5b; `runs/runs.rst` lists every
+run and the commit of each.
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| core_clk 8.47 ns, setup at the slow corner with 5% OCV and 250 ps uncertainty | WNS +0.05 ns, TNS 0 (placed, ideal clocks) | place-2 |
-| Hold at the fast corner, 50 ps uncertainty | not yet measured (no clock tree) | |
+| core_clk 8.47 ns, setup at the slow corner with 5% OCV and 250 ps uncertainty | WNS +0.01 ns, TNS 0 (flow's extracted report) | route-1 |
+| Hold at both corners, 50 ps uncertainty | -0.07 ns at 6 endpoints (survivor ring data pins), open | route-1 |
 | Throughput, decisions per 1000 cycles (min 125) | 125.1 | testbench `workload` |
 | Outline 1.6:1 at 53% starting utilization | 2060.80 x 1288.00 um die, 52.98% | place-1 |
-| Stage balance, longest within 1.4 x shortest | 1.279 (A3 7.782 ns, E2 6.082 ns) | place-2 |
-| No register over 24 loads | largest 24, none over | place-2 |
+| Stage balance, longest within 1.4 x shortest | 1.279 (A3 7.782 ns, E2 6.082 ns) at placement | place-2 |
+| No register over 24 loads | largest 24, none over, at placement | place-2 |
+| Registers on port paths within 500 ps of the mean | 71 ps | route-1 |
 | Cells (planned 66,000; 1.5 x at most) | 37,468 logic cells, 46,981 with buffers | synthesis |
+| Slew, capacitance, fanout | 2 / 4 / 3 over, open | route-1 |
+| Routing on Metal2 to Metal5, router DRC, antennas | 0 violations, 0 antenna violations | route-1 |
 | Static IR drop 3% per rail | not yet measured | |
 | Mutants caught, all modules (85%) | 83.3% (25 of 30), open | `runs/mutants.rst` |
 | Mutants caught, control logic (70%) | 75% (15 of 20) | `runs/mutants.rst` |
@@ -33,10 +37,12 @@ checks); `runs/runs.rst` lists every run.
 
 Closed: the specification and interface, the reference model, the full RTL with
 `ACS_LANES` = 4, the testbench (`signoff run --only lock,design,bench,coverage` passes),
-the constraints of both modes, and placement on the designed floorplan within 5% of the
-period. Open: the mutant bar, the A3 stage above the plan's 7.4 ns window, scan-chain
-stitching, the clock trees, routing, GDS, and every sign-off check after placement. The
-open items are listed in `signoff/pending`.
+the constraints of both modes, placement within 5% of the period, scan stitching into
+eight chains, the clock trees with the early memory branch, and routing to GDS with
+no router or antenna violation. Open: hold at the survivor ring inputs, the electrical
+limits above, the mutant bar, the A3 stage above the plan's 7.4 ns window, IR drop, and
+every sign-off check that the first full run has not reported. The RTL is not frozen
+yet. The open items are listed in `signoff/pending`. The block is flat and has one level.
 
 ## Tools
 
@@ -50,8 +56,10 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff` function checks with mutants and coverage, the flow through placement with its checks, the early sign-off run, the fanout report and the stage table |
 | `make place` | synthesis, floorplan and placement (each stage reruns only when the content of its inputs changes) |
+| `make finish` | scan stitching, clock trees, routing, fill and the GDS |
+| `make signoff` | everything to GDS, then `signoff run` with every check and the project's own scripts |
 | `make count` | cells and area per unit |
-| `make stages`, `make fanout`, `make check-floorplan` | the project's own checks on the placed database |
+| `make stages`, `make fanout`, `make check-floorplan`, `make xcheck`, `make lint-lanes`, `make scan-sim` | the project's own checks |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 
 ## Layout of the repository
