@@ -6,9 +6,18 @@ synth = "build/flow/results/ihp-sg13g2/basecaller/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/basecaller/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/basecaller/base/6_final.gds"
 
-# ports that the locked budgets leave out: the clocks, the resets and the test
-# controls in func, and every port in shift, where the tester takes 40% of the
-# 50 ns period on each side as the register port does in func
+# ports that the locked budgets leave out: the scan ports in func, where the
+# stitched chains reach flops held off by scan_en (40% of core_clk, as the register
+# port takes of cfg_clk), the clocks, resets and test controls in func, and every
+# port in shift, where the tester takes 40% of the 50 ns period on each side
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
