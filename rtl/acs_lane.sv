@@ -24,7 +24,7 @@ module acs_lane #(
   function automatic int penalty_index(int predecessor, int length, int phase);
     if (predecessor == length) begin
       return 8 + phase;
-    end else if (predecessor == (length + 1) % 8) begin
+    end else if (predecessor == ((length + 1) & 7)) begin
       return 12 + phase;
     end
     return predecessor;
@@ -70,7 +70,7 @@ module acs_lane #(
       if (!reset_n) begin
         length_bits <= '0;
       end else begin
-        length_bits <= 3'((ACS_LANES * int'(next_cycle) + LANE) / 4);
+        length_bits <= 3'((ACS_LANES * int'(next_cycle) + LANE) >> 2);
       end
     end
 
@@ -85,7 +85,7 @@ module acs_lane #(
         if (!reset_n) begin
           phase_high <= 1'b0;
         end else begin
-          phase_high <= 1'((ACS_LANES * int'(next_cycle) + LANE) / 2);
+          phase_high <= 1'((ACS_LANES * int'(next_cycle) + LANE) >> 1);
         end
       end
 

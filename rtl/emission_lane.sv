@@ -93,7 +93,7 @@ module emission_lane #(
         if (!reset_n) begin
           table_bit <= 1'b0;
         end else begin
-          table_bit <= 1'((ACS_LANES * int'(read_cycle) + LANE) / 2);
+          table_bit <= 1'((ACS_LANES * int'(read_cycle) + LANE) >> 1);
         end
       end
 

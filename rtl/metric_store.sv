@@ -23,9 +23,9 @@ module metric_store #(
 
   function automatic int predecessor_phase(int predecessor, int length, int phase);
     if (predecessor == length) begin
-      return (phase + 1) % 4;
-    end else if (predecessor == (length + 1) % 8) begin
-      return (phase + 3) % 4;
+      return (phase + 1) & 3;
+    end else if (predecessor == ((length + 1) & 7)) begin
+      return (phase + 3) & 3;
     end
     return phase;
   endfunction
@@ -128,7 +128,7 @@ module metric_store #(
         if (!reset_n) begin
           length_bits <= '0;
         end else begin
-          length_bits <= 3'((ACS_LANES * int'(read_cycle) + lane) / 4);
+          length_bits <= 3'((ACS_LANES * int'(read_cycle) + lane) >> 2);
         end
       end
 
@@ -143,7 +143,7 @@ module metric_store #(
           if (!reset_n) begin
             phase_high <= 1'b0;
           end else begin
-            phase_high <= 1'((ACS_LANES * int'(read_cycle) + lane) / 2);
+            phase_high <= 1'((ACS_LANES * int'(read_cycle) + lane) >> 1);
           end
         end
 

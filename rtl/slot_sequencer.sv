@@ -91,7 +91,7 @@ module slot_sequencer #(
   assign issue_bank = issue_flow[0];
 
   // emission entry {band, nucleotide, length}
-  assign length = 3'(ACS_LANES * int'(cycle) / 4);
+  assign length = 3'((ACS_LANES * int'(cycle)) >> 2);
   assign band = issue_flow[8:6];
   assign nucleotide = flow_order[2*issue_flow[4:0] +: 2];
   assign issue_entry = {band, nucleotide, length};
