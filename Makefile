@@ -38,12 +38,12 @@ SYNTH_FILES = $(VERILOG_FILES) $(SDC_FILE) flow/synth.tcl
 SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES SYNTH_HDL_FRONTEND ABC_AREA SYNTH_MEMORY_MAX_BITS SRAM_MACROS CORNERS \
   SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE
 
-FLOORPLAN_FILES = $(STAMPS)/synth $(addprefix flow/,floorplan.tcl scan.tcl tracks.tcl macros.tcl pdn.tcl)
-FLOORPLAN_SETTINGS = BLOCK_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN REMOVE_ABC_BUFFERS SCAN_FLOP \
+FLOORPLAN_FILES = $(STAMPS)/synth $(addprefix flow/,floorplan.tcl scan.tcl tracks.tcl macros.tcl pdn.tcl rc.tcl)
+FLOORPLAN_SETTINGS = LAYER_PARASITICS_FILE FIXED_DIE_HEIGHT BLOCK_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN REMOVE_ABC_BUFFERS SCAN_FLOP \
   CHANNEL_WIDTH MACRO_PLACE_HALO
 
-PLACE_FILES = $(STAMPS)/floorplan $(addprefix flow/,pins.tcl place.tcl clone.tcl)
-PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_FILES = $(STAMPS)/floorplan $(addprefix flow/,pins.tcl place.tcl clone.tcl stages.tcl)
+PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER STAGE_SETUP_MARGIN CAP_MARGIN SLEW_MARGIN
 
 .PHONY: synth floorplan place
 synth:
@@ -179,19 +179,24 @@ ci: model-test lint-lanes xcheck verif-selftest signoff-function ci-place signof
 
 # scan chains, clock tree, routing and the final database
 
-CTS_FILES = $(STAMPS)/place $(CONSTRAINTS_SDC) $(addprefix flow/,scan_chains.tcl cts_pre.tcl cts_post.tcl)
-CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING MEMORY_CLOCK_LEAD HOLD_SLACK_MARGIN
+CTS_FILES = $(STAMPS)/place $(CONSTRAINTS_SDC) $(addprefix flow/,scan_chains.tcl cts_pre.tcl cts_post.tcl stages.tcl)
+CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING MEMORY_CLOCK_LEAD HOLD_SLACK_MARGIN \
+  STAGE_SETUP_MARGIN FLOW_SETUP_MARGIN
 
-GRT_FILES = $(STAMPS)/cts flow/global_route_pre.tcl flow/global_route_post.tcl
-GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN
+GRT_FILES = $(STAMPS)/cts $(addprefix flow/,global_route_pre.tcl global_route_post.tcl stages.tcl)
+GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN STAGE_SETUP_MARGIN CAP_MARGIN SLEW_MARGIN \
+  FLOW_SETUP_MARGIN
 
 ROUTE_FILES = $(STAMPS)/grt
 ROUTE_SETTINGS = FILL_CELLS
 
-FINISH_FILES = $(STAMPS)/route
+ECO_FILES = $(STAMPS)/route $(addprefix flow/,eco.tcl rc.tcl stages.tcl)
+ECO_SETTINGS = HOLD_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN STAGE_SETUP_MARGIN FILL_CELLS
+
+FINISH_FILES = $(STAMPS)/eco
 FINISH_SETTINGS = ADDITIONAL_GDS
 
-.PHONY: cts grt route finish
+.PHONY: cts grt route eco finish
 cts: place
 	$(call run_stage,cts,$(CTS_FILES),$(CTS_SETTINGS),do-cts)
 
@@ -201,8 +206,15 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(ROUTE_FILES),$(ROUTE_SETTINGS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-finish: route
-	$(call run_stage,finish,$(FINISH_FILES),$(FINISH_SETTINGS),do-finish do-gds)
+# the engineering change on the routed database (flow/eco.tcl) writes 6_1_fill.odb,
+# which the stock finish reports and streams. the script deletes the file first,
+# and the stage fails unless it was written again
+eco: route
+	$(call run_stage,eco,$(ECO_FILES),$(ECO_SETTINGS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	test -s $(RESULTS)/6_1_fill.odb
+
+finish: eco
+	$(call run_stage,finish,$(FINISH_FILES),$(FINISH_SETTINGS),do-6_final.sdc do-6_report do-gds)
 
 .PHONY: route-image
 route-image: finish

@@ -31,6 +31,8 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth.tcl
 export BLOCK_UTILIZATION = 53
 export DIE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 17.5
+# outline fixed at RTL freeze: 2060.80 x 1288.00 um (the specification, Outline)
+export FIXED_DIE_HEIGHT = 1288
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
@@ -52,7 +54,21 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
+# stage A3 is repaired to 0.5 ns inside the clock, so that it ends within the
+# architecture's 7.4 ns window (flow/stages.tcl)
+export STAGE_SETUP_MARGIN = A3 0.5
+# repair_design works to 80% of the slew and capacitance limits, since the routed
+# wires load the memory pins more than the estimate (run route-1: 0.07 pF on
+# A_DOUT against 0.064 pF, and 0.61 ns at A_DIN against 0.6 ns)
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# wire parasitics at sign-off's max RC (slow) and min RC (fast), flow/rc.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+# setup is repaired to 0.1 ns after the tree and at global route, where route-1
+# lost 0.18 ns between the two
+export FLOW_SETUP_MARGIN = 0.1
 
 # scan chains and clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
@@ -62,7 +78,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export MEMORY_CLOCK_LEAD = 0.8
-export HOLD_SLACK_MARGIN = 0.05
+# run route-1 repaired hold to 0.05 ns at the tree and lost 0.12 ns at the memory
+# inputs once extracted
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl

@@ -192,7 +192,11 @@ estimate_parasitics -placement
 # timing repair at both corners
 set cells_before [llength [$::memory_block getInsts]]
 set hold_before [llength [lsearch -all [lmap inst [$::memory_block getInsts] {$inst getName}] hold*]]
+source [file join [file dirname [info script]] stages.tcl]
+set ::env(SETUP_SLACK_MARGIN) $::env(FLOW_SETUP_MARGIN)
+stage_margin_set
 repair_timing_helper
+stage_margin_clear
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -6,7 +6,7 @@
 # copied beside its loads, sorted west to east, in groups of at most 8
 global_route -start_incremental
 set_max_fanout 8 [current_design]
-repair_design
+repair_design_helper
 
 set block [ord::get_db_block]
 set split 0
@@ -65,6 +65,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_fanout_hold.rpt
 
+stage_margin_clear
 estimate_parasitics -global_routing
 report_check_types -max_fanout -violators
 report_worst_slack -max

@@ -7,3 +7,9 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# the stock repair after global routing works against the stage margin too. it is
+# cleared at the end of the post hook, before the stage's constraints are written
+source [file join [file dirname [info script]] stages.tcl]
+set ::env(SETUP_SLACK_MARGIN) $::env(FLOW_SETUP_MARGIN)
+stage_margin_set

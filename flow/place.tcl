@@ -3,6 +3,11 @@
 # the constraints carry the sign-off derates and uncertainty, so slack here reads
 # as sign-off's. hold is left to the clock tree stage, where the memories are
 # clocked early and most hold misses at their inputs go away
+# the stock detailed placement sources the platform's setRC.tcl after the design
+# is loaded, so the corners' wire capacitance is set again (flow/rc.tcl)
+source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] stages.tcl]
+stage_margin_set
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
@@ -14,6 +19,7 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
+stage_margin_clear
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,14 +1,6 @@
 # registers that end each stage, as named in the flat netlist
-set stages {
-  E1 {*.emission_unit.late_below* *.emission_unit.late_clip* *.emission_unit.late_difference[*
-      *.emission_unit.late_negated[* *.emission_unit.weight[* *.emission_unit.offset[*}
-  E2 {*.emission_unit.square[* *.emission_unit.late_weight[* *.emission_unit.late_offset[*}
-  E3 {*.emission_unit.normalized_emission[*}
-  A1 {*.acs_unit.pair_best[* *.acs_unit.pair_second[* *.acs_unit.pair_pointer[*}
-  A2 {*.acs_unit.best[* *.acs_unit.second[* *.acs_unit.best_pointer[*}
-  A3 {*.store.metrics[* *.acs_unit.registered_metric[* *.acs_unit.early_pointer[*
-      *.acs_unit.early_margin[*}
-}
+source [file join [file dirname [info script]] .. flow stages.tcl]
+set stages $::stage_registers
 foreach stage [dict keys $stages] {
   if {[info exists ::env(STAGE_$stage)]} {
     dict set stages $stage $::env(STAGE_$stage)
@@ -46,13 +38,17 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# wires at sign-off's slow-corner capacitance (flow/rc.tcl)
+if {![info exists ::env(PLATFORM_DIR)]} {
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+}
+source [file join [file dirname [info script]] .. flow rc.tcl]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set parasitics "extracted ($::env(SPEF))"
+  rc_read_spef $::env(SPEF)
+  set parasitics "extracted ($::env(SPEF)), capacitance at the slow corner's factor"
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement at the slow corner's capacitance"
 }
 puts "parasitics: $parasitics, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 
