@@ -70,6 +70,10 @@ homopolymer length in the low three bits. Bits 15:9 and 31:25 are zero.
 stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. ``m_axis_tvalid`` is
 low while ``core_rst_n`` is asserted.
 
+The output path holds four beats. Once a beat has waited 32 cycles or more with
+``m_axis_tready`` low, and at least three more beats of its well follow it, the path is
+full, so ``m_axis_tvalid`` stays high until those four beats have been transferred.
+
 The calls of a well are those of the decoding model in the specification, computed with
 the configuration in force when the well's first flow was decoded. Latency from a well's
 last input beat to its first output beat depends on the other wells in the block; with an
@@ -179,27 +183,35 @@ Wells in the block are lost, including a partly filled one. While it is asserted
 ``s_axis_tready`` and ``m_axis_tvalid`` are low. The source and the sink of both streams
 must be reset with it, because a well cut by the reset is not resumed.
 
-The contents of the emission tables are undefined after a core reset, because the reset
-can arrive inside a macro access. They must be written again before decoding is
-enabled. The well-buffer and ring contents are never read before they are written.
+The contents of the emission tables are undefined at power-up and after a core reset,
+because the reset can arrive inside a macro access. They must be written before decoding
+is enabled, and an entry read before it is written returns whatever the macro holds.
+The well-buffer and ring contents are never read before they are written.
 
 A register request made while the core is in reset, or cut by a core reset, is
 acknowledged only after the core has left reset and performed it. Such a request can be
 performed twice, once before the reset and once after it. ``reg_ack`` is never given for a
-request while the core is in reset.
+request while the core is in reset. A request is never performed again by a core reset
+that begins after the first ``cfg_clk`` edge that follows its ``reg_ack``.
 
 ``cfg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~
 
-A cfg reset clears only the ``cfg_clk`` side of the register port. ``reg_ack`` is low while
-it is asserted. A request in flight is abandoned: the core completes it or not, and no
-acknowledge is given for it. After the reset the port starts no new request until its
+A cfg reset clears only the ``cfg_clk`` side of the register port. ``reg_ack`` is low
+while it is asserted. A request in flight is abandoned: the core completes it or not, and
+no acknowledge is given for it. After the reset the port starts no new request until its
 synchronized acknowledge has read low for 8 consecutive ``cfg_clk`` cycles, so a late
-acknowledge of the abandoned request is never taken for a new one. A request raised in the first cycle after the
-reset is held and performed after that wait.
+acknowledge of the abandoned request is never taken for a new one. A request raised in the
+first cycle after the reset is held and performed after that wait. The reset reaches the
+port through two ``cfg_clk`` stages and the synchronized acknowledge reads high for two
+more cycles, so the wait ends in the 12th cycle after the reset at the earliest, and such
+a request is acknowledged no sooner than its 20th cycle.
 
 Test mode
 ~~~~~~~~~
 
 With ``test_mode`` = 1 both reset synchronizers are bypassed and the resets act from their
 pins. ``scan_en`` = 1 shifts the scan chains. Neither is used in functional operation.
+With ``test_mode`` = 1 and ``scan_en`` = 0 the block follows the rules above, except that
+a reset takes effect and ends at its pin without the synchronizer's two cycles. A core
+reset can then begin and end between two ``core_clk`` edges.

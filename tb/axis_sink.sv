@@ -17,6 +17,8 @@ module axis_sink #(
   localparam logic [3:0] TAG_END = 4'hf;
   localparam logic [3:0] TAG_EMPTY = 4'he;
   localparam int REPORTED = 10;
+  localparam int HOLD_CYCLES = 32;
+  localparam int HELD_BEATS = 4;
 
   logic [35:0] expected [CAPACITY];
   logic [35:0] file_beats [CAPACITY];
@@ -43,6 +45,10 @@ module axis_sink #(
   logic stalled_last = 1'b0;
   logic verbose = 1'b0;
   int errors = 0;
+
+  int held_cycles = 0;
+  int burst_left = 0;
+  int bursts = 0;
 
   initial begin
     verbose = $test$plusargs("verbose");
@@ -79,6 +85,19 @@ module axis_sink #(
     index = 0;
     beat_in_well = 0;
   endtask
+
+  // beats from the current one to the end of its well, counted up to the output path's depth
+  function automatic int beats_left_in_well();
+    int beats;
+    beats = 0;
+    while (beats < HELD_BEATS && index + beats < count) begin
+      beats++;
+      if (expected[index + beats - 1][32]) begin
+        break;
+      end
+    end
+    return beats;
+  endfunction
 
   function automatic logic done();
     return index >= count;
@@ -128,6 +147,8 @@ module axis_sink #(
       tready <= 1'b0;
       stalled = 1'b0;
       stall_left = 0;
+      held_cycles = 0;
+      burst_left = 0;
     end else begin
       logic ready;
 
@@ -138,6 +159,27 @@ module axis_sink #(
         end
         errors++;
       end
+
+      // a beat held for HOLD_CYCLES leaves the output path full, so the next
+      // HELD_BEATS beats of its well must come without a gap in m_axis_tvalid
+      if (burst_left > 0 && !tvalid_sampled) begin
+        if (errors < REPORTED) begin
+          $display("BENCH FAIL cycle %0d: m_axis_tvalid low after %0d of %0d beats that the output path held",
+                   cycle, HELD_BEATS - burst_left, HELD_BEATS);
+        end
+        errors++;
+        burst_left = 0;
+      end
+      if (tvalid_sampled && tready) begin
+        if (held_cycles >= HOLD_CYCLES && beats_left_in_well() == HELD_BEATS) begin
+          burst_left = HELD_BEATS;
+          bursts++;
+        end
+        if (burst_left > 0) begin
+          burst_left--;
+        end
+      end
+      held_cycles = (tvalid_sampled && !tready) ? held_cycles + 1 : 0;
 
       if (tvalid_sampled && tready) begin
         if (beat_in_well == 0 && wells < WELLS) begin

@@ -7,6 +7,7 @@ module basecaller_tb;
   localparam longint STALL_LIMIT = 40000;
   localparam longint CYCLE_LIMIT = 3000000;
   localparam int ACS_LANES = 4;
+  localparam int CFG_RECOVERY_MIN = 20;
 
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] STATUS = 12'h001;
@@ -29,6 +30,7 @@ module basecaller_tb;
   logic cfg_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
+  logic test_mode = 1'b0;
   longint cycle = 0;
 
   logic [63:0] s_axis_tdata;
@@ -68,7 +70,7 @@ module basecaller_tb;
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .reg_err       (reg_err),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
@@ -407,6 +409,7 @@ module basecaller_tb;
     reg_read(STATUS, status);
     $display("INFO %0d core_clk cycles, %0d beats in, %0d beats out, %0d register accesses, latency %0d to %0d cfg_clk cycles, up to %0d after a reset",
              cycle, source.accepted, sink.received, master.accesses, master.latency_low, master.latency_high, master.recovery_high);
+    $display("INFO %0d held output bursts", sink.bursts);
     if (total_errors() != 0) begin
       $display("BENCH FAIL %s: %0d errors", test, total_errors());
     end else begin
@@ -656,9 +659,12 @@ module basecaller_tb;
     finish_run(IDLE);
   endtask
 
-  // short core resets in penalty-write traffic. a write acknowledged before the reset is cleared
-  // by it, and every later one must hold its value.
-  task automatic short_core_reset(input int trial);
+  // short core resets in penalty-write traffic, timed from the request of the fourth write, from
+  // its acknowledge, or as a pin pulse between two core_clk edges after its request has fallen.
+  // a write acknowledged before the reset is cleared by it, and every later one must hold its value.
+  typedef enum {FROM_REQUEST, FROM_ACK, PULSE_AFTER_ACK} reset_timing_t;
+
+  task automatic short_core_reset(input int trial, input reset_timing_t timing = FROM_REQUEST);
     logic [31:0] written [8];
     realtime acknowledged [8];
     realtime reset_time;
@@ -685,11 +691,28 @@ module basecaller_tb;
         while (step != 3 || !master.outstanding) begin
           @(posedge core_clk);
         end
-        repeat (2 * trial) @(posedge core_clk);
+        case (timing)
+          FROM_REQUEST: begin
+            repeat (2 * trial) @(posedge core_clk);
+          end
+          FROM_ACK: begin
+            @(negedge cfg_clk iff reg_ack);
+            repeat (trial) @(posedge core_clk);
+          end
+          PULSE_AFTER_ACK: begin
+            @(negedge cfg_clk iff reg_ack);
+            @(posedge cfg_clk);
+            repeat (trial) @(posedge core_clk);
+          end
+        endcase
         #1 core_rst_n = 1'b0;
         reset_time = $realtime;
-        repeat (1 + trial % 2) @(posedge core_clk);
-        #1 core_rst_n = 1'b1;
+        if (timing == PULSE_AFTER_ACK) begin
+          #2 core_rst_n = 1'b1;
+        end else begin
+          repeat (1 + trial % 2) @(posedge core_clk);
+          #1 core_rst_n = 1'b1;
+        end
       end
     join
     shadow_reset();
@@ -734,6 +757,16 @@ module basecaller_tb;
     for (int trial = 0; trial < 12; trial++) begin
       short_core_reset(trial);
     end
+    for (int trial = 0; trial < 6; trial++) begin
+      short_core_reset(trial, FROM_ACK);
+    end
+
+    // in test mode the core reset acts from its pin, so a pulse can fall between two edges
+    test_mode = 1'b1;
+    for (int trial = 0; trial < 4; trial++) begin
+      short_core_reset(trial, PULSE_AFTER_ACK);
+    end
+    test_mode = 1'b0;
 
     load_config("realistic_low");
     set_enable(1'b1);
@@ -797,6 +830,10 @@ module basecaller_tb;
     either = write && abandoned && next_address == address;
 
     master.access(1'b0, next_address, 32'h0, 1'b1, read_data, error, abandoned);
+    if (master.last_latency < CFG_RECOVERY_MIN) begin
+      fail($sformatf("read %03h raised as a cfg reset ended acknowledged after %0d cfg_clk cycles, before %0d",
+                     next_address, master.last_latency, CFG_RECOVERY_MIN));
+    end
     if (next_address == INFO) begin
       want = ACS_LANES;
     end else if (next_address == CONTROL) begin
