@@ -227,6 +227,8 @@ route-image: finish
 # the floorplan check reads the routed database, where the chains are stitched
 ROUTED_ODB = $(RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/full
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: finish
@@ -237,5 +239,5 @@ signoff: finish
 	ODB=$(ROUTED_ODB) openroad -exit -no_splash scripts/fanout_report.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

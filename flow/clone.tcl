@@ -181,10 +181,11 @@ for {set round 1} {$round <= 3} {incr round} {
       error "$name drives more than its Q output"
     }
     set loads_before [register_loads $inst]
-    set slack_before [worst_slack [list $inst] Q]
-    set d_slack_before [worst_slack [list $inst] D]
     if {[dict exists $start $name]} {
       lassign [dict get $start $name] slack_before d_slack_before
+    } else {
+      set slack_before [worst_slack [list $inst] Q]
+      set d_slack_before [worst_slack [list $inst] D]
     }
 
     lassign [tree $q_net 0] loads repeaters

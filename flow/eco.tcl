@@ -93,12 +93,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets whose pins changed, and nets of cells that moved, are routed again
+# nets whose pins changed, and nets of cells that moved or were resized, are routed
+# again. a resized cell keeps its place but not its pin shapes
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $insts_before $name] &&
-      [lrange [dict get $insts_before $name] 1 2] ne [$inst getLocation]} {
+      [dict get $insts_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     dict set moved $name 1
   }
 }
@@ -125,7 +126,31 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-utl::info FLW 962 "eco: [dict size $moved] cells moved, $rerouted nets to route again"
+utl::info FLW 962 "eco: [dict size $moved] cells moved or resized, $rerouted nets to route again"
+
+# the detailed router misreads a stored wire that carries a wire extension after a
+# turn and stops with DRT-1010 (a non-orthogonal segment that is not in the wire).
+# every net whose wire has an extension is routed again with the others
+set extended 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step == $odb::dbWireDecoder_POINT_EXT} {
+      odb::dbWire_destroy $wire
+      incr extended
+      break
+    }
+  }
+}
+utl::info FLW 964 "eco: $extended more nets with wire extensions to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # detailed routing of the open nets, with the stock arguments, and antenna repair
