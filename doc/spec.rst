@@ -25,13 +25,13 @@ A state is ``s = 4h + p``, with homopolymer length ``h`` (0 to 7) and phase clas
 (0 to 3). Every state has eight predecessors, one for each length ``i`` (0 to 7) at the
 previous flow. The phase class ``q`` of predecessor ``i`` of state ``(h, p)`` is:
 
-============================  =================  ==============  =============
-Condition                     Transition         ``q``           Penalty index
-============================  =================  ==============  =============
-``i = h``                     carry-forward      ``(p+1) mod 4`` ``8 + p``
-``i = (h+1) mod 8``           incomplete ext.    ``(p+3) mod 4`` ``12 + p``
-otherwise                     in phase           ``p``           ``i``
-============================  =================  ==============  =============
+============================  =================  ================  =============
+Condition                     Transition         ``q``             Penalty index
+============================  =================  ================  =============
+``i = h``                     carry-forward      ``(p+1) mod 4``   ``8 + p``
+``i = (h+1) mod 8``           incomplete ext.    ``(p+3) mod 4``   ``12 + p``
+otherwise                     in phase           ``p``             ``i``
+============================  =================  ================  =============
 
 The sixteen penalties are 12-bit unsigned values set by the host.
 
@@ -422,13 +422,23 @@ Outline
 ~~~~~~~
 
 The core is sized for 53% starting utilization, counting the standard-cell area after
-scan replacement and the macros. The first synthesis gives 674,705 um2 of cells and the
-macros 667,803 um2, so the core needs 2,533,000 um2. The die is 1.6 times as wide as it
-is tall, with the kit's 17.5 um core margin (rounded to the site grid), which gives
-``(1.6 H - 35)(H - 35) = 2,533,000`` and ``H = 1,287`` um. On the grid the die is
-2060.80 x 1288.00 um and the core 2025.12 x 1251.18 um (52.98% at the floorplan).
-``flow/floorplan.tcl`` repeats this derivation from the synthesized netlist, so the
-outline follows the design until it is fixed at RTL freeze.
+scan replacement and the macros. The synthesis before RTL freeze gave 674,705 um2 of
+cells and the macros 667,803 um2, so the core needs 2,533,000 um2. The die is 1.6 times
+as wide as it is tall, with the kit's 17.5 um core margin (rounded to the site grid),
+which gives ``(1.6 H - 35)(H - 35) = 2,533,000`` and ``H = 1,287`` um. On the grid:
+
+======  ======================================  =================
+Area    Corners (um)                            Size (um)
+======  ======================================  =================
+Die     (0, 0) to (2060.80, 1288.00)            2060.80 x 1288.00
+Core    (17.76, 18.90) to (2042.88, 1270.08)    2025.12 x 1251.18
+======  ======================================  =================
+
+The outline is fixed at RTL freeze (commit c7cd027) by ``FIXED_DIE_HEIGHT`` in
+``flow/config.mk``. ``flow/floorplan.tcl`` still runs the derivation on the current
+netlist and reports it beside the fixed outline, and stops if the fixed core would hold
+the cells at under 50% or over 56%. The frozen RTL synthesizes to 679,402 um2 after
+scan, which is 53.17% of the fixed core.
 
 Macros
 ~~~~~~
@@ -488,6 +498,35 @@ about 0.8 ns before the registers' mean arrival, because their input hold time i
 port paths stay within 500 ps of the mean arrival. ``cfg_clk`` stays in the south
 channel with the ``cfg_clk`` side of the register port.
 
+Timing closure
+~~~~~~~~~~~~~~
+
+Sign-off extracts the routed wires with the kit's OpenRCX rules and times the slow
+corner at 1.12 times their nominal capacitance and the fast corner at 0.88 times, with
+resistance unscaled. The flow estimates and extracts at the same factors
+(``flow/rc.tcl``), so that its slack reads as sign-off's. With nominal wires the first
+routed database met setup by 0.01 ns in the flow and missed it by 0.31 ns at sign-off.
+
+The flow works to these margins, each taken from a measured loss:
+
+=====================  ==========  ========================================================
+Margin                 Value       Reason
+=====================  ==========  ========================================================
+setup, after the tree  0.1 ns      global routing cost 0.18 ns of setup slack (run route-1)
+and at global route
+setup, stage A3        0.5 ns      A3 measured 7.78 ns at placement against the 7.4 ns
+                                   window, by extra uncertainty at its end registers only
+hold                   0.1 ns      extraction cost 0.12 ns of hold slack at the macro
+                                   inputs (run route-1)
+slew and capacitance   80% of the  routed pins of the macros reached 0.67 ns and 83 fF
+                       limit       against 0.6 ns and 64 fF (run route-1)
+=====================  ==========  ========================================================
+
+What the routed wires still break is repaired on the routed database by
+``flow/eco.tcl``: the design is extracted, slew, capacitance and fanout are repaired,
+then setup where it is negative and hold, only the new and resized cells are legalized,
+and the touched nets are routed again.
+
 RTL units and their connections
 -------------------------------
 
@@ -539,23 +578,23 @@ until the next read of that buffer.
 ``decoder_core`` to ``traceback``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===================  ==============  =====================================================
-Signal               Width           Meaning
-===================  ==============  =====================================================
-``survivor_valid``   1               A3 results of one slot cycle, registered (cycle I+8)
-``survivor_slot``    1
-``survivor_cycle``   4               slot cycle ``t``
-``survivor_pointer`` 3 x ACS_LANES   lane ``k`` in bits ``3k+2:3k``
-``survivor_margin``  5 x ACS_LANES   lane ``k`` in bits ``5k+4:5k``
-``flow_done``        1               one cycle, with the survivor of ``t = T - 1``
-``done_slot``        1
-``done_flow``        9               flow index
-``done_last``        1               last flow of the well
-``done_buffer``      2
-``done_state``       5               ``argmin``
-``done_margin``      5               ``end_margin``
-``decoder_busy``     1               a slot holds a well or the pipeline holds an item
-===================  ==============  =====================================================
+====================  ==============  =====================================================
+Signal                Width           Meaning
+====================  ==============  =====================================================
+``survivor_valid``    1               A3 results of one slot cycle, registered (cycle I+8)
+``survivor_slot``     1
+``survivor_cycle``    4               slot cycle ``t``
+``survivor_pointer``  3 x ACS_LANES   lane ``k`` in bits ``3k+2:3k``
+``survivor_margin``   5 x ACS_LANES   lane ``k`` in bits ``5k+4:5k``
+``flow_done``         1               one cycle, with the survivor of ``t = T - 1``
+``done_slot``         1
+``done_flow``         9               flow index
+``done_last``         1               last flow of the well
+``done_buffer``       2
+``done_state``        5               ``argmin``
+``done_margin``       5               ``end_margin``
+``decoder_busy``      1               a slot holds a well or the pipeline holds an item
+====================  ==============  =====================================================
 
 ``traceback`` and ``well_buffers``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

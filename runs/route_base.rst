@@ -73,6 +73,50 @@ the lead of the ring branch must grow or a hold ECO must follow. Two slews on
 carry 0.07 pF against 0.06 pF, and three nets exceed the fanout of 8 (the count may
 include antenna diodes, which sign-off leaves out; not confirmed).
 
-Not checked in this run: the stricter antenna deck of the kit, IR drop, and sign-off's
-own timing with its extraction, which the full ``signoff run`` started on this database
-measures.
+Sign-off on this database
+-------------------------
+
+The full ``signoff run`` (signoff 1.6d, 6 cores, commit c258fe1, the routed database of
+this run) passed lock, design, size, structure, placement, crossings, antenna,
+parasitics, corners, grid, bench, exceptions, constrained, clocks, sdc, power, coverage,
+routing, equiv, macros, ir, lvs and drc. It left these open:
+
+=============  ===================================================================
+Check          Result
+=============  ===================================================================
+slack          setup -0.309 ns at the slow corner, 61 of 13,138 endpoints, from
+               ``store.read_copy[15].bank_bit`` clone 1 to ``pair_best[23]``;
+               hold -0.050 ns (slow) and -0.006 ns (typical) into
+               ``survivor_ring[0]`` ``A_DIN[61]``
+electrical     6 slews up to 0.667 ns against 0.595 ns at ``emission_table[0]``
+               ``A_DIN``; 6 ``A_DOUT`` pins up to 83.0 fF against 64 fF
+rtl            error: the RTL read was killed at 42 GB
+gatesim        ``cfg_reset`` failed on both netlists from every random start
+=============  ===================================================================
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.3085 ns (at least 0), ...; 61 of 13138 endpoints miss
+    pass drop/VSS: 0.099917 % (at most 3), 1.2 mV at delaybuf_119_core_clk
+    pass drop/VDD: 0.077917 % (at most 3), 0.935 mV at memory_clock_emission_table_0_0
+    pass port_skew/func/slow_1p08V_125C/core_clk: 0.16194 ns (at most 0.5)
+
+Causes and fixes:
+
+- The flow's extraction matched sign-off's net by net, but sign-off reads its slow
+  corner at 1.12 times the nominal capacitance and its fast corner at 0.88 (the C_UNIT
+  of its SPEF files), so the flow's +0.01 ns read -0.31 ns there. The flow now estimates
+  and extracts at those factors (``flow/rc.tcl``) and works to the margins of the
+  specification's Timing closure section.
+- The RTL read elaborated 896 32-bit modulo and 21 divide operators from integer
+  arithmetic in the ACS-lane and metric-store functions. Commit c7cd027 writes them as
+  masks and shifts; the read then takes 52 s and 1 GB.
+- ``cfg_reset`` read four emission-table entries that the configuration never writes and
+  compared them with zero. The RTL runs start from zeroed memories and passed, while the
+  gate runs start from random contents. The run now reads only written entries, and a
+  read of an entry the bench has not written fails the run.
+
+The DRC check ran the kit's 862 KLayout rules on the GDS in 70 minutes and found no
+violation. The mutant check was still at 25 of 30, and the record check failed because
+``runs/signoff.csv`` had no row yet. Not checked in this run: the kit's stricter antenna
+deck.
