@@ -1,10 +1,5 @@
-# engineering change on the routed database
-#
-# the routed design is extracted, and what the extracted wires break is repaired:
-# slew, capacitance and fanout by repair_design, then setup (only where it is
-# negative) and hold by repair_timing. only the new and resized cells move, the
-# nets whose pins changed lose their wires, and the router routes those again.
-# the result is written as 6_1_fill.odb, which the finish stage reports and streams
+# repairs on the extracted routed design, written as 6_1_fill.odb for the stock
+# finish stage
 file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -35,27 +30,21 @@ proc eco_report {label} {
   }
 }
 
-# the state before: each signal net's pins, and each instance's master and place
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 extract eco_before
 eco_report before
 
-set nets_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
+# a database with nothing to repair goes to the finish stage as it is, since any
+# repair costs a full route below
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+  [sta::max_fanout_violation_count]}]
+if {$misses == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  utl::info FLW 965 "eco: nothing to repair, the routed database is kept"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
 }
+
+# each instance's master and place before the repairs
 set insts_before {}
 foreach inst [$block getInsts] {
   dict set insts_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -73,7 +62,7 @@ if {[sta::worst_slack -max] < 0} {
 }
 repair_timing_helper -hold
 
-# new and resized cells are legalised. every other cell is locked meanwhile
+# new and resized cells are legalized. every other cell is locked meanwhile
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -93,67 +82,33 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets whose pins changed, and nets of cells that moved or were resized, are routed
-# again. a resized cell keeps its place but not its pin shapes
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $insts_before $name] &&
-      [dict get $insts_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-utl::info FLW 962 "eco: [dict size $moved] cells moved or resized, $rerouted nets to route again"
-
-# the detailed router misreads a stored wire that carries a wire extension after a
-# turn and stops with DRT-1010 (a non-orthogonal segment that is not in the wire).
-# every net whose wire has an extension is routed again with the others
-set extended 0
-set decoder [odb::dbWireDecoder]
+# routing again from global routing. on a database read back from disk the detailed
+# router misreads stored wires: one with a wire extension after a turn stops it with
+# DRT-1010, and an incremental route of the touched nets on the database of run
+# route-1 stayed at about 407,000 violations over three passes, where a fresh route
+# starts at 13,000. every wire is removed and the design is routed as at the route
+# stage, with the layer adjustments of flow/global_route_pre.tcl
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  $decoder begin $wire
-  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$step == $odb::dbWireDecoder_POINT_EXT} {
-      odb::dbWire_destroy $wire
-      incr extended
-      break
-    }
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 964 "eco: $extended more nets with wire extensions to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
 
-# detailed routing of the open nets, with the stock arguments, and antenna repair
+# detailed routing with the stock arguments, and antenna repair
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $objects/eco_maze.log \
   -droute_end_iter 64 -verbose 1]
 if {[info exists ::env(DB_PROCESS_NODE)]} {
@@ -161,7 +116,7 @@ if {[info exists ::env(DB_PROCESS_NODE)]} {
 }
 detailed_route {*}$route_args
 set round 0
-while {[check_antennas] && $round < 3} {
+while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   detailed_route {*}$route_args
   incr round
