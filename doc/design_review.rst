@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and
-the plan, and who worked concrete cases through it. A second review of the plan added
-cases S1 to S3. Every finding below is carried by the specification. The last column
-names the testbench run (``+test=...``), the check or the run record that covers it.
+The review of the plan raised the findings R1 to R27 below, and a second review added S1
+to S3. Every finding is carried by the specification. The last column names the
+testbench run (``+test=...``), the check or the run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +20,7 @@ names the testbench run (``+test=...``), the check or the run record that covers
      - serious
      - Job queue per engine; each job latches its start state, ring pointer, flow, counts
        and buffer.
-     - ``directed`` (100, 100, 4, 4), ``sweep`` (4 to 512 in steps of 4)
+     - ``traceback_jobs`` (100, 100, 4, 4), ``length_sweep`` (4 to 512 in steps of 4)
    * - R2
      - About 547 configuration wires cross the south strip's 164 um of gaps.
      - serious
@@ -59,7 +58,7 @@ names the testbench run (``+test=...``), the check or the run record that covers
      - A fixed slot per buffer idles a slot with wells of 512 and 4 flows.
      - moderate
      - A free slot takes the oldest waiting buffer.
-     - ``mixed`` and its figure
+     - ``mixed_lengths`` and its figure
    * - R7
      - An odd well count lowers the throughput figure.
      - moderate
@@ -69,14 +68,17 @@ names the testbench run (``+test=...``), the check or the run record that covers
      - Three lanes do not divide a slot; two lanes need gating per pair of states.
      - moderate
      - ``ACS_LANES`` is 4 or 2, gates per group of ``ACS_LANES`` states.
-     - schedule model at 4 and 2 lanes, elaboration at 2 lanes
+     - ``test_three_lanes_do_not_fit``,
+       ``test_schedule_rejects_per_length_gates_at_two_lanes``, ``test_schedule`` and
+       ``test_decode_by_schedule`` (4 and 2 lanes), elaboration at 2 lanes
    * - R9
      - A core reset lets the ``cfg_clk`` side acknowledge a refused write, or repeats a
        request so that its acknowledge lands on the next one.
      - moderate
      - Holds without reset, fields registered on the first rise, ``reg_ack`` held back by
        a ``cfg_clk`` copy of the core reset.
-     - ``core_reset``
+     - ``core_reset`` (refused table write, short resets in penalty-write traffic),
+       ``cfg_reset`` (write cut by a cfg reset)
    * - R10
      - After a one-cycle cfg reset a new request takes the old acknowledge.
      - moderate
@@ -92,12 +94,14 @@ names the testbench run (``+test=...``), the check or the run record that covers
      - Argmin ties had no rule.
      - moderate
      - The lowest state index wins.
-     - ``directed`` (all-tie well), model tests
+     - ``ties_and_limits`` (two all-tie configurations),
+       ``test_all_equal_ties_take_lowest_index``
    * - R13
      - A block trace at flow 64 steps into the previous well.
      - moderate
      - Block jobs after flows 95, 127 and so on; no step past flow 0.
-     - ``directed`` (two 512-flow wells in one slot, wells of 96 flows or fewer)
+     - ``workload`` (512-flow wells back to back in one slot), ``traceback_jobs`` (wells
+       of 96 flows or fewer)
    * - R24
      - A global Metal5 pitch can miss a macro's supply band.
      - moderate
@@ -123,12 +127,14 @@ names the testbench run (``+test=...``), the check or the run record that covers
      - The square needs 23 bits.
      - minor
      - 23-bit square.
-     - ``directed`` (``x - mu`` at and below -2048), model tests
+     - ``ties_and_limits`` (``x - mu`` at and below -2048),
+       ``test_emission_square_needs_23_bits``
    * - R15
      - The well switch needs the initial pattern and ``m = 0`` at flow 0.
      - minor
      - Initial pattern in A1 and ``m = 0`` in A3 for flow 0.
-     - ``directed`` (back-to-back wells in one slot)
+     - ``workload`` (512-flow wells), ``traceback_jobs`` (4-flow wells), back to back in
+       one slot
    * - R16
      - Call order within a beat.
      - minor
@@ -138,7 +144,7 @@ names the testbench run (``+test=...``), the check or the run record that covers
      - Disabling in mid-well leaves a filling buffer that blocks idle forever.
      - minor
      - A partly filled buffer does not count against idle and is decoded after re-enable.
-     - ``disable``
+     - ``overflow_and_disable`` (disable after 40 of 128 beats, new penalties, re-enable)
    * - R18
      - Shift mode left the reset pins free while the synchronizers are bypassed.
      - minor
@@ -149,7 +155,10 @@ names the testbench run (``+test=...``), the check or the run record that covers
        reuse, beat in the disable cycle.
      - minor
      - Rules stated in the interface specification.
-     - ``overflow``, ``disable``, ``registers``
+     - ``overflow_and_disable`` (129-beat well, 128 beats without TLAST, OVERFLOW cleared
+       by writing one), ``workload`` (buffer reuse), ``random_backpressure`` (ENABLE
+       cleared four times in mid-traffic, at no chosen beat). A set and a clear of
+       OVERFLOW in one cycle is not exercised by a testbench run.
    * - R20
      - SRAM read budget misquoted.
      - minor
@@ -166,15 +175,17 @@ names the testbench run (``+test=...``), the check or the run record that covers
      - serious
      - Quality of flow ``f`` from the margin at flow ``f + 1`` on the traced path; for the
        last flow, the gap to the best state of another length.
-     - model tests (flows 9 to 11 case), every run against the model
+     - ``test_quality_comes_from_next_flow`` (flows 9 to 11),
+       ``test_last_flow_quality_is_end_margin``, every run against the model
    * - S2
      - Wells of 100, 512, 4 and 4 flows put three final jobs behind a running block job,
        one more than two entries hold.
      - serious
      - Four entries besides the running job; assertion that the queue never overflows.
-     - ``directed`` (100, 512, 4, 4)
+     - ``traceback_jobs`` (100 and 512 followed by eight 4-flow wells)
    * - S3
      - An asynchronous core reset inside an emission-table access can corrupt another word.
      - moderate
      - The tables are undefined after a core reset and must be reloaded.
-     - ``core_reset`` (tables reloaded after each reset)
+     - ``core_reset`` (core reset during a table write, tables reloaded before traffic
+       resumes)
