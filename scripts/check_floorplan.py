@@ -220,13 +220,29 @@ def check_layers(block):
     for layer in (low, high):
         if layer not in SIGNAL_LAYERS:
             fail(f"signal routing reaches {layer}, outside {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
+    # the router reaches cell pins through short Metal1 stubs, so only layers above
+    # the top signal layer fail
+    allowed = ["Metal1"] + SIGNAL_LAYERS
+    decoder = odb.dbWireDecoder()
+    segments = ("PATH", "JUNCTION", "SHORT", "VWIRE")
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        for box in net.getWire().getGeometry():
-            layer = box.getTechLayer()
-            if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in SIGNAL_LAYERS:
-                fail(f"net {net.getName()} is routed on {layer.getName()}")
+        decoder.begin(net.getWire())
+        while True:
+            step = decoder.next()
+            if step == odb.dbWireDecoder.END_DECODE:
+                break
+            if any(step == getattr(odb.dbWireDecoder, kind) for kind in segments):
+                layer = decoder.getLayer().getName()
+            elif step == odb.dbWireDecoder.TECH_VIA:
+                layer = decoder.getTechVia().getTopLayer().getName()
+            elif step == odb.dbWireDecoder.VIA:
+                layer = decoder.getVia().getTopLayer().getName()
+            else:
+                continue
+            if layer not in allowed:
+                fail(f"net {net.getName()} is routed on {layer}")
                 break
 
 
