@@ -812,6 +812,9 @@ module basecaller_tb;
     logic either;
     string kind;
     kind = write ? "write" : "read";
+    if (!write && configurable(address) && !shadow_known[address]) begin
+      fail($sformatf("bench reads %03h before writing it", address));
+    end
     fork
       master.access(write, address, data, 1'b0, read_data, error, abandoned);
       begin
@@ -859,9 +862,9 @@ module basecaller_tb;
     reg_read_shadow(PENALTY + 1);
     typical = master.last_latency;
 
-    // emission-table read, the longest access
+    // emission-table read, the longest access, kept to the entries the configuration wrote
     for (int offset = 0; offset <= typical + 4; offset++) begin
-      cut_request(1'b0, TABLE_1 + 12'((offset * 58 + offset % 2) & 12'h1ff), 32'h0, offset, PENALTY + 12'(offset % 16));
+      cut_request(1'b0, TABLE_1 + 12'((offset * 58 + offset % 2) & 12'h07f), 32'h0, offset, PENALTY + 12'(offset % 16));
     end
 
     // write cut, which the core may or may not have performed
