@@ -26,18 +26,20 @@ testbench run (``+test=...``), the check or the run record that covers it.
      - serious
      - Configuration registers in the middle band, only the ``cfg_clk`` side in the south
        channel, gaps of at least 40 um.
-     - floorplan check (gap widths), zero global-route overflow (run route-1)
+     - floorplan check (gap widths), zero global-route overflow (runs route-1 and
+       route-2)
    * - R3
      - E1 carried the signal 1,600 um and did a whole square, 8.8 ns derated.
      - serious
      - Three emission stages, parameter address three cycles ahead of A1.
-     - stage delay table from placed timing
+     - stage delay table from placed timing (run place-2) and from the routed and
+       extracted database (run route-2)
    * - R22
      - The stage window had no margin and no stated measurement.
      - serious
      - 5.3 to 7.4 ns of derated delay with clock-to-output, repair at the sign-off
        derates.
-     - stage delay table
+     - stage delay table, A3 repaired with its own margin (run route-2)
    * - R23
      - Trial syntheses project 40,000 to 50,000 cells against 33,000.
      - serious
@@ -48,12 +50,14 @@ testbench run (``+test=...``), the check or the run record that covers it.
      - SRAM input hold of up to 1.05 ns would need about 734 hold buffers.
      - moderate
      - All macros clocked at least 0.8 ns early on their own branch.
-     - hold slack at the macro pins and 132 hold buffers at SRAM inputs (run route-1)
+     - hold slack at the macro pins at every corner and the hold buffers (runs route-1
+       and route-2, ``runs/route_closure.rst``)
    * - R5
      - Flat synthesis merges cloned registers back into one of 512 loads.
      - moderate
      - Clones carry ``keep`` and are chosen from placed timing.
-     - register fanout report, clone record
+     - register fanout report on the placed and the routed netlist, clone record (run
+       route-2)
    * - R6
      - A fixed slot per buffer idles a slot with wells of 512 and 4 flows.
      - moderate
@@ -149,7 +153,8 @@ testbench run (``+test=...``), the check or the run record that covers it.
      - Shift mode left the reset pins free while the synchronizers are bypassed.
      - minor
      - ``shift`` holds both resets inactive.
-     - shift-mode timing, scan shift simulation
+     - shift-mode timing at sign-off and the scan shift simulation of the final netlist
+       (run route-2)
    * - R19
      - Undecided meetings: dropped TLAST beat, sticky bit set against clear, buffer
        reuse, beat in the disable cycle.
