@@ -130,8 +130,9 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# extraction drops the router's patch wires, so the database is written first
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 extract eco_after
 eco_report after
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
