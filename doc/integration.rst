@@ -39,13 +39,20 @@ the TopMetal1 pins. The static drop analysis assumes horizontal chip straps, ``V
 the crossings (189 for ``VDD``, 162 for ``VSS``) into ``signoff/power_sources.toml``. A
 chip grid with a wider pitch must be analysed again.
 
-The specification allows 3% static drop per rail. The drop of the chip's own grid adds
-to the block's, so the chip must keep its share of the supply drop to what remains.
+The specification allows 3% static drop per rail. With these feed points the block's
+own static drop is 0.126% (1.5 mV) for the workload run at the typical corner (run
+route-2), and its power is 39.3 mW, half of it in the clock tree. The drop of the chip's
+own grid adds to the block's, so the chip must keep its share of the supply drop to what
+remains.
 
 Clocks and resets
 -----------------
 
-``core_clk`` (8.47 ns) and ``cfg_clk`` (20 ns) are asynchronous. Both resets are active
+``core_clk`` (8.47 ns) and ``cfg_clk`` (20 ns) are asynchronous. The mean clock
+arrival at the block's registers is 2.68 ns for ``core_clk`` and 0.99 ns for ``cfg_clk``
+at the slow corner (1.17 and 0.42 ns at the fast corner, run route-2), and the port
+budgets below count from it, so the chip's clock tree must deliver its own launch and
+capture edges with that latency in mind. Both resets are active
 low and asserted asynchronously, and each is released by a synchronizer inside the block.
 ``core_rst_n`` also resets both stream interfaces, so the front end that drives
 ``s_axis`` and the sink on ``m_axis`` must be reset with it.

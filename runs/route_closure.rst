@@ -31,18 +31,18 @@ wires at the corner factors. The routed column is the flow's extraction read at 
 factors (the ECO stage's first report); the sign-off column is ``signoff run`` on the
 same database.
 
-======================  =============  ============  ============  ============  ===========
-Figure                  Placement      After tree    Global route  Routed        Sign-off
-======================  =============  ============  ============  ============  ===========
-Setup WNS (ns)          +0.18          +0.31         +0.10         +0.35         +0.351
-Hold WNS (ns)                          +0.05         +0.05         +0.02         +0.021 (fast)
-Standard-cell area      721,812 (55%)  848,111       872,320       872,995 (61%)
-(um2, utilization)
+======================  =============  ============  ============  =============  =============
+Figure                  Placement      After tree    Global route  Routed         Sign-off
+======================  =============  ============  ============  =============  =============
+Setup WNS (ns)          +0.18          +0.31         +0.10         +0.35          +0.351
+Hold WNS (ns)                          +0.05         +0.05         +0.02          +0.021 (fast)
+Cell area (um2)         721,812        848,111       872,320       872,995        872,995
+Utilization             55%            60%           61%           61%            60.8%
 Hold buffers                           679           373 more
 Overflow                                             0
 Router violations                                                  0
-Slew / cap / fanout                                                0 / 1 / 1     0 / 1 / 0
-======================  =============  ============  ============  ============  ===========
+Slew / cap / fanout                                                0 / 1 / 1      0 / 1 / 0
+======================  =============  ============  ============  =============  =============
 
 The fanout the flow counts on ``place13124`` (11) includes antenna diodes, which
 sign-off leaves out. The one capacitance miss is ``survivor_ring[1]`` ``A_DOUT[60]`` at
@@ -95,3 +95,68 @@ register fanout            failed: ``reg_port_core.access_address[0]`` drives 30
 The fanout miss is the register port's access address, which the placement record still
 showed at 24 or fewer. It is no steering register of the decoder, and its paths have
 slack at every corner. It stays in ``signoff/pending``.
+
+ECO stage
+---------
+
+The routed database had one capacitance miss and a fanout the flow counts with antenna
+diodes (sign-off leaves them out), so ``flow/eco.tcl`` ran its repairs:
+
+::
+
+    [INFO FLW-0960] eco before: 0 slew violations
+    [INFO FLW-0960] eco before: 1 capacitance violations
+    [INFO FLW-0960] eco before: 1 fanout violations
+    [INFO RSZ-0038] Inserted 4 buffers in 10 nets.
+    [INFO RSZ-0032] Inserted 293 hold buffers.
+    [INFO FLW-0961] eco: 297 cells new or resized
+
+It then routed the design again (no overflow, 35 diodes, no router violation; the stage
+took 48 minutes with the finish on 8 threads). Its own extraction afterwards:
+
+=====================  ===========  ==========
+Figure                 Before       After
+=====================  ===========  ==========
+Setup WNS (ns)         +0.35        +0.04
+Hold WNS (ns)          +0.02        +0.09
+Capacitance misses     1            1
+=====================  ===========  ==========
+
+The hold margin of 0.1 ns was restored, but the reroute gave back 0.31 ns of setup, and
+the capacitance miss stayed: repair_design reads no parasitics on a database loaded
+from disk (EST-0027, wire-load models instead), so it did not see the 68 fF on
+``survivor_ring[1]`` ``A_DOUT[60]``. The stage table of the ECO result moved A1 to
+7.535 ns and A3 to 7.386 ns (ratio 1.341). A buffer placed beside the macro pin, from
+the extracted violators, and a reroute that keeps the untouched wires would answer
+both; neither is in the flow yet.
+
+Recorded sign-off of the ECO stage's database
+---------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` (commit 577e414, 6 cores, 53 minutes) ran every
+check on the database after the ECO stage and wrote ``runs/signoff.csv``. It ended in
+SIGNOFF FAIL:
+
+::
+
+    OPEN  electrical   17 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  routing      5 of 9 items passed
+        fail rules/Min_Area/Metal2: 7814 ...
+        note: no wire has a patch: extract_parasitics drops them, so write the database
+              and the DEF before it
+    FAIL  drc          3 of 8 items passed
+        fail rule/M2.d: 41504 of 'Min. Metal2 area (um2) = 0.144' ...
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+
+Setup was +0.039 ns and hold +0.086 ns, power 39.2 mW and IR drop 0.125%. The
+minimum-area misses of routing and DRC come from the lost patch wires: the stage
+extracted its design for the closing report and only then wrote it, and extraction
+removes the patches. The 4 Metal2 spacing markers of the routing check and the 3 M2.b
+and 1 M2.a markers of DRC were not examined. Commit 517b45b writes the database first. The stage was run again with it on the same
+routed database (flow variant ``eco2``): the same 297 cells, setup +0.04 ns and hold
++0.09 ns in its own report, and ``signoff run --only routing,electrical,slack,parasitics``
+then passed routing (6 of 6, no minimum-area violation), slack (36 of 36) and parasitics,
+and failed electrical on the same ``A_DOUT[60]`` pin at 65.56 fF. DRC, LVS and the
+remaining checks were not run on that database.

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow on the full-size design at 8.47 ns. Timing is at the slow
 corner with ``constraints/func.sdc`` (5% derates, 250 ps setup uncertainty); before the
-clock tree the clocks are ideal and parasitics are estimated from placement. Area is the
+clock tree the clocks are ideal and parasitics are estimated from placement. From run
+route-2 on, wires are taken at sign-off's slow-corner factor of 1.12. Area is the
 standard-cell area without macros.
 
 .. list-table::
@@ -49,3 +50,23 @@ standard-cell area without macros.
      - 0 (router)
      - not measured
      - ``route_base.rst``
+   * - route-2
+     - fd54c48 (RTL c7cd027)
+     - routed, before the ECO stage
+     - +0.351 (sign-off)
+     - 0
+     - +0.021 (sign-off, fast corner)
+     - 0
+     - 0 (router)
+     - 872,995
+     - ``route_closure.rst``
+   * - route-2, ECO stage
+     - 577e414 (RTL c7cd027)
+     - repaired, routed again, GDS
+     - +0.039 (sign-off)
+     - 0
+     - +0.086 (sign-off, fast corner)
+     - 0
+     - 50,489 at sign-off (50,485 minimum-area)
+     - 878,059
+     - ``route_closure.rst``, ``signoff.csv``
