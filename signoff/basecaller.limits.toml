@@ -54,3 +54,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_decisions_per_kcycle"
 min = 125.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 2654311
