@@ -26,6 +26,11 @@ module basecaller #(
   output logic [7:0]  scan_out
 );
 
+  // lane counts
+  if (ACS_LANES != 4 && ACS_LANES != 2) begin : lane_count_check
+    $fatal(1, "ACS_LANES is %0d, only 4 and 2 are supported", ACS_LANES);
+  end
+
   logic                   core_reset_n;
   logic                   cfg_reset_n;
   logic                   core_reset_cfg_n;

@@ -163,6 +163,17 @@ module metric_store #(
     end
   end
 
-  assert property (@(posedge clock) disable iff (!reset_n) (bank_select & (bank_select - 4'd1)) == 4'd0);
+`ifndef SYNTHESIS
+  // the reset synchronizer starts from an unknown value, so reset_n can read high before
+  // bank_select has ever been reset. the check waits for the first reset
+  bit reset_seen = 1'b0;
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clock) disable iff (!reset_n || !reset_seen) (bank_select & (bank_select - 4'd1)) == 4'd0);
+`endif
 
 endmodule

@@ -289,16 +289,6 @@ module well_buffers (
     end
 
     assign busy[buffer] = (state[buffer] != FREE) & (state[buffer] != FILLING);
-
-    // port ownership
-    fill_owner: assert property (@(posedge clock)
-      ~fill_here | ((state[buffer] == FREE) | (state[buffer] == FILLING)));
-    signal_owner: assert property (@(posedge clock)
-      ~signal_here | (state[buffer] == DECODING) | (take & (decode_pointer == buffer)));
-    call_owner: assert property (@(posedge clock)
-      ~(|call_here) | (state[buffer] == DECODING));
-    drain_owner: assert property (@(posedge clock)
-      ~drain_here | ((state[buffer] == COMPLETE) | (state[buffer] == DRAINING)));
   end
 
   assign buffers_busy = |busy;
@@ -338,11 +328,34 @@ module well_buffers (
     end
   end
 
-  take_offered: assert property (@(posedge clock)
+`ifndef SYNTHESIS
+  // assertions wait for the first reset. the reset synchronizer starts from an unknown
+  // value, so reset_n can read high before the block has ever been reset
+  bit reset_seen = 1'b0;
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // port ownership
+  for (genvar buffer = 0; buffer < 4; buffer++) begin : ownership
+    fill_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+      ~well_buffer[buffer].fill_here | ((state[buffer] == FREE) | (state[buffer] == FILLING)));
+    signal_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+      ~well_buffer[buffer].signal_here | (state[buffer] == DECODING) | (take & (decode_pointer == buffer)));
+    call_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+      ~(|well_buffer[buffer].call_here) | (state[buffer] == DECODING));
+    drain_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+      ~well_buffer[buffer].drain_here | ((state[buffer] == COMPLETE) | (state[buffer] == DRAINING)));
+  end
+
+  take_offered: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
     ~take | (next_ready & (next_buffer == decode_pointer)));
-  drain_offered: assert property (@(posedge clock)
+  drain_offered: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
     ~drain_read | drain_ready);
-  calls_apart: assert property (@(posedge clock)
+  calls_apart: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
     ~(write_go[0] & write_go[1]) | (write_buffer[0] != write_buffer[1]));
+`endif
 
 endmodule
