@@ -27,6 +27,17 @@ proc is_repeater {master} {
   return $repeater($name)
 }
 
+# an antenna diode has no output and switches nothing, so it is no load, as in
+# sign-off's fanout check
+proc is_diode {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # input pins and output ports behind a net, through every buffer and inverter
 proc net_loads {net} {
   set count [llength [$net getBTerms]]
@@ -35,6 +46,10 @@ proc net_loads {net} {
       continue
     }
     set inst [$iterm getInst]
+    if {[is_diode [$inst getMaster]]} {
+      incr ::diodes
+      continue
+    }
     if {![is_repeater [$inst getMaster]]} {
       incr count
       continue
@@ -49,6 +64,7 @@ proc net_loads {net} {
 }
 
 # every flop, the sram macros left out
+set ::diodes 0
 set counts {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
@@ -84,6 +100,7 @@ foreach entry $counts {
 }
 puts ""
 puts "registers: [llength $counts], over $limit loads: $over, loads above the limit: $excess"
+puts "antenna diodes behind registers, not counted: $::diodes"
 if {$over > 0} {
   puts "fanout: FAIL"
   exit 1
