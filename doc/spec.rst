@@ -516,11 +516,18 @@ setup, after the tree  0.1 ns      global routing cost 0.18 ns of setup slack (r
 and at global route
 setup, stage A3        0.5 ns      A3 measured 7.78 ns at placement against the 7.4 ns
                                    window, by extra uncertainty at its end registers only
-hold                   0.1 ns      extraction cost 0.12 ns of hold slack at the macro
-                                   inputs (run route-1)
+hold                   0.15 ns     repaired to 0.1 ns, run route-2 kept 0.021 ns at
+                                   sign-off's fast corner on a scan path between two
+                                   gated branches of the metric store
 slew and capacitance   80% of the  routed pins of the macros reached 0.67 ns and 83 fF
                        limit       against 0.6 ns and 64 fF (run route-1)
 =====================  ==========  ========================================================
+
+A macro output whose farthest load lies more than 150 um from the pin gets a
+``sg13g2_buf_4`` at the pin after placement, kept from later repair by a dont-touch
+mark. Run route-2 estimated one such net under the flow's 51 fF before routing and
+extracted it at 68 fF against the pin's 64 fF (a load 240 um away), so the limit is
+not left to the estimate. At placement 82 of the 320 macro outputs were that far.
 
 What the routed wires still break is repaired on the routed database by
 ``flow/eco.tcl``: the design is extracted, slew, capacitance and fanout are repaired,

@@ -78,9 +78,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export MEMORY_CLOCK_LEAD = 0.8
-# run route-1 repaired hold to 0.05 ns at the tree and lost 0.12 ns at the memory
-# inputs once extracted
-export HOLD_SLACK_MARGIN = 0.1
+# run route-2 repaired hold to 0.1 ns at the tree and at global route and read
+# 0.021 ns at sign-off's fast corner, on a scan path between two gated clock
+# branches of the metric store
+export HOLD_SLACK_MARGIN = 0.15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
