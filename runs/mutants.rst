@@ -100,3 +100,78 @@ Survivor   Why no test catches it
 
 The bench runs take about 18.8 s together (limit 40 s), and coverage is 99.2% of lines
 and 98.8% of branches.
+
+Survivors of the third run examined (RTL of commit 65d053d)
+-----------------------------------------------------------
+
+The mutant check was run again on the RTL of commit 65d053d, whose changes are assertions
+and a parameter check, and drew the same 30 and 20 mutants with the same verdicts:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 661 s
+   note: survivor 12 (all): rtl/decoder_core.sv:348: decoder_core.sequencer.slot_busy[0] stuck at 0 in '|slot_busy', in the logic of config_regs.decoder_busy (Yosys's $reduce_or, pin A, bit 0 of 2)
+   note: survivor 16 (all): rtl/sram_256x64.sv:38: decoder_core.tables.emission_table[0].sram.read_pending is never reset
+   note: survivor 26 (all): rtl/acs_lane.sv:27: bit 1 of 'length + 1' inverted in 'predecessor == ((length + 1) & 7)', in the logic of decoder_core.lane_pair[2].acs_unit.penalty (Yosys's $eq, pin B, bit 1 of 3)
+   note: survivor 31 (all): rtl/acs_lane.sv:27: bit 2 of a constant inverted in 'predecessor == ((length + 1) & 7)', in the logic of decoder_core.lane_pair[2].acs_unit.penalty (Yosys's $eq, pin A, bit 2 of 3)
+
+Each of the four survivors over all modules was traced through the mutated netlist that the
+tool writes. None of them can change a port in any cycle, so no testbench check was added
+and the bench is unchanged.
+
+Mutant 12 removes ``slot_busy[0]`` from ``decoder_busy``, which feeds only the IDLE flag.
+IDLE is set when no buffer is waiting, decoding or draining, no traceback job is left, the
+output path is empty and ``decoder_busy`` is low. Slot 0's busy flag is set on the same
+edge as the buffer that it takes moves from WAITING to DECODING, and it is cleared at the
+end of the turn of the well's last flow. The buffer leaves DECODING only when the call of
+that last flow is written, and that call comes from the final traceback job, which starts
+after the flow's result. So ``buffers_busy`` is high in every cycle in which
+``slot_busy[0]`` is, the removed term is always masked, and STATUS.IDLE and the refusal of
+table and parameter accesses cannot change. A copy of the RTL with a monitor on this rule
+was run through all ten runs. It saw no cycle with a busy slot and no busy buffer, and a
+buffer left DECODING at least 21 cycles after its slot was freed (in the 4-flow wells). The
+tool's proof found no difference within 8 cycles of a start from all zeros but could not
+prove the rule, so the mutant counts as a survivor.
+
+Mutant 16 removes the reset of ``read_pending``, the enable of the capture register of
+emission table 0. In functional mode the core reset passes through its reset synchronizer
+and lasts at least two ``core_clk`` edges. The pin enable is held low meanwhile, so the
+first of those edges clears ``read_pending`` and the mutant behaves exactly as the RTL. In
+test mode the reset comes from its pin. A pulse that falls between the edge on which
+table 0 performs a read and the edge that would capture the word leaves ``read_pending``
+high, and the first edge after the pulse then loads the capture register with the
+macro's output instead of leaving it at zero. That word is never used. The emission lanes
+take table data only with ``e1_valid``, and the configuration registers only at the
+capture stage of a table read. Both are cleared by the same reset and are raised again
+only by a new issue or a new table read, whose own capture comes first. A scratch run of
+22 test-mode pulses placed between edges, during decoding and during table 0 reads through
+the register port, left ``read_pending`` high at 5 of them. It passed on the RTL and on
+the mutant.
+
+Mutants 26 and 31 each change one of the 128 unrolled copies of ``penalty_index(predecessor,
+length, phase) == index`` in lane 2. In that lane the function returns 10 when the
+predecessor equals the length, 14 when it equals the length plus one, and the predecessor
+otherwise. Each mutant changes only the second comparison, so it can only swap the result
+between 14 and the predecessor, and in both copies neither value is the index compared:
+
+=========  ======================  ==================================  ====================
+Mutant     Copy (predecessor,      Second comparison true at length    Copy true at length
+           index)                  (RTL, mutant)                       (RTL and mutant)
+=========  ======================  ==================================  ====================
+26         6, 10                   5, 3                                6
+31         4, 12                   3, 7                                never
+=========  ======================  ==================================  ====================
+
+Both copies were evaluated at all eight lengths and are equal to the RTL's, so these two
+are equivalent mutants. The tool's proof covers the whole block and returned no answer
+(its logs are empty), so they count as survivors.
+
+===============================  =========  ================================
+Figure                           Third run  Run on the RTL of commit 65d053d
+===============================  =========  ================================
+Caught, all modules (bar 26)     26 of 30   26 of 30
+Caught, control logic (bar 14)   16 of 20   16 of 20
+===============================  =========  ================================
+
+The four survivors in control logic (94, 99, 100 and 110, in the traceback engine of ring 1
+and the load of emission table 1) were not examined here.
