@@ -175,7 +175,17 @@ scan-sim-selftest: finish
 	! $(SCAN_SIM) --cut 3 --work $(VERIF)/scan_sim_cut > $(VERIF)/selftest_scan_sim.log 2>&1
 	grep -q 'scan_sim: chain 3 FAIL' $(VERIF)/selftest_scan_sim.log
 
-ci: model-test lint-lanes xcheck verif-selftest signoff-function ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest
+# the function checks and the flow through placement share no file, so they run
+# side by side, each in its own order
+.PHONY: ci-function ci-flow
+ci-function:
+	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck verif-selftest signoff-function
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
 # scan chains, clock tree, routing and the final database
 
@@ -221,6 +231,8 @@ route-image: finish
 	FLOW_LEFS="$(PLATFORM_LEFS) $(ADDITIONAL_LEFS)" \
 	  klayout -b -r flow/image.py -rd def=$(RESULTS)/6_final.def -rd png=$(REPORTS)/6_final.png
 
+include flow/views.mk
+
 # sign-off
 
 # every check runs even after one has failed, and the target fails at the end.
@@ -236,8 +248,10 @@ signoff: finish
 	$(FLOORPLAN_CHECK) $(RESULTS)/2_1_floorplan.odb $(ROUTED_ODB) || status=1; \
 	python3 scripts/stage_table.py $(ROUTED_ODB) --sdc constraints/func.sdc \
 	  --spef $(RESULTS)/6_final.spef --threads 4 || status=1; \
-	ODB=$(ROUTED_ODB) openroad -exit -no_splash scripts/fanout_report.tcl || status=1; \
+	ODB=$(ROUTED_ODB) CLONE_RECORD=$(REPORTS)/clone_record.csv CLONE_STATE=$(REPORTS)/clone_state.csv \
+	  openroad -exit -no_splash scripts/fanout_report.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory views-check views-selftest || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -101,7 +101,53 @@ foreach entry $counts {
 puts ""
 puts "registers: [llength $counts], over $limit loads: $over, loads above the limit: $excess"
 puts "antenna diodes behind registers, not counted: $::diodes"
-if {$over > 0} {
+
+# state of each register that placement cloned. a copy that later repair merged or
+# removed is a miss, since its loads went back to another copy
+set missing 0
+if {[info exists ::env(CLONE_RECORD)]} {
+  if {![file readable $::env(CLONE_RECORD)]} {
+    error "cannot read $::env(CLONE_RECORD)"
+  }
+  set final_loads [dict create {*}[concat {*}$counts]]
+  set file [open $::env(CLONE_RECORD)]
+  set header [gets $file]
+  if {[lrange [split $header ,] 0 2] ne {register round clones}} {
+    error "$::env(CLONE_RECORD) starts with an unknown header: $header"
+  }
+  set out [open $::env(CLONE_STATE) w]
+  puts $out "register,clones,copies_in_final_netlist,largest_final_loads"
+  set registers 0
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] register round clones
+    set names [list $register]
+    for {set index 1} {$index <= $clones} {incr index} {
+      lappend names ${register}_clone$index
+    }
+    set present 0
+    set largest 0
+    foreach name $names {
+      if {[dict exists $final_loads $name]} {
+        incr present
+        set largest [expr {max($largest, [dict get $final_loads $name])}]
+      }
+    }
+    if {$present != [llength $names]} {
+      puts "clone: $register has $present of [llength $names] copies in the final netlist"
+      incr missing
+    }
+    puts $out "$register,$clones,$present,$largest"
+    incr registers
+  }
+  close $file
+  close $out
+  if {$registers == 0} {
+    error "$::env(CLONE_RECORD) holds no register"
+  }
+  puts "cloned registers: $registers, with a copy missing: $missing, state in $::env(CLONE_STATE)"
+}
+
+if {$over > 0 || $missing > 0} {
   puts "fanout: FAIL"
   exit 1
 }
