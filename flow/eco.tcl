@@ -25,6 +25,30 @@ proc extract {name} {
   read_extraction $name
 }
 
+# placement's macro output buffers carry a dont-touch mark, which also keeps
+# global_connect off their supply pins (run final-1: 160 pins on no net). the
+# mark goes before the database is written, and no supply pin may stay open
+proc connect_supplies {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    utl::error FLW 973 "eco: $open supply pins on no net after global_connect"
+  }
+}
+
 proc eco_report {label} {
   puts "eco $label:"
   report_worst_slack -max
@@ -58,6 +82,7 @@ set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
   [sta::max_fanout_violation_count]}]
 if {$misses == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
   utl::info FLW 965 "eco: nothing to repair, the routed database is kept"
+  connect_supplies
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
@@ -190,6 +215,7 @@ if {[llength $changed] == 0} {
   utl::info FLW 965 "eco: no cell changed, the routed database is kept"
   filler_placement $::env(FILL_CELLS)
   global_connect
+  connect_supplies
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
@@ -296,6 +322,7 @@ check_placement
 global_connect
 
 # extraction drops the router's patch wires, so the database is written first
+connect_supplies
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 extract eco_after
