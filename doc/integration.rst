@@ -5,22 +5,26 @@ The ``basecaller`` macro is a flat hard block with eight SRAMs, placed four time
 chip. This document gives what the chip needs to place, connect, time and power it. The
 ports and their behaviour are in the interface specification.
 
-Unless a figure names another source, it was measured on the route-2 database after the
-ECO stage of commit 577e414, and the views listed under Views are rebuilt from every new
-final database. That database fails the routing and DRC checks of sign-off on minimum
-area, because its ECO stage extracted the design before writing it, so neither its GDS
-nor its views may be taped out.
+Unless a figure names another source, it was measured on the final database of run
+final-2, which ended in SIGNOFF PASS at commit d173114 (``runs/final_closure.rst``). The
+database up to routing was built by ``make signoff`` from an empty build folder in a
+clean checkout, and is what a clean checkout of d173114 rebuilds, since every stage is
+stamped with the content of its inputs. Run final-1 wrote the same views from the same
+routed design, identical apart from the dates in the GDS and SPEF headers, and some
+figures below were read on it. The views listed under Views are written by ``make views``
+and by ``make signoff``.
 
 Outline and pins
 ----------------
 
-The die is 2060.80 x 1288.00 um (1.6:1, wide side horizontal), with the core inset by
-about 17.5 um on each side. It is derived by ``flow/floorplan.tcl`` from the synthesized
-standard-cell area after scan replacement and the 667,803 um2 of macros at 53% starting
-utilization.
+The die is 2060.80 x 1288.00 um (1.6:1, wide side horizontal). The core is inset by
+17.76 um at the west edge, 18.90 um at the south edge and 17.92 um at the east and north
+edges. ``flow/floorplan.tcl`` derives the outline from the synthesized standard-cell area
+after scan replacement and the 667,803 um2 of macros at 53% starting utilization.
 
 Every signal pin is a 0.20 x 0.72 um rectangle that touches the die edge. The positions
-below run along the edge from the die's lower left corner.
+below run along the edge from the die's lower left corner. They were read from the
+abstract of run final-1, which matches the final database pin for pin.
 
 ==============================  =====  ======  ================================
 Ports                           Edge   Layer   Position along the edge (um)
@@ -49,16 +53,32 @@ the ``m_axis`` pins between the two survivor rings, and ``core_clk`` and ``core_
 below the gap between ``emission_table[1]`` and ``survivor_ring[1]``, through which the
 clock tree enters. Signals route on Metal2 to Metal5 inside the block.
 
-Keep-outs
----------
+Halos and keep-outs
+-------------------
 
 The abstract obstructs Metal1 to Metal5 over the whole outline, so the chip routes
 nothing across the block below TopMetal1 and reaches the signal pins from outside the
 edge. TopMetal1 is left open between the supply pins, which cover every TopMetal1 shape
-of the block, so a chip wire there meets no metal of the block. The specification keeps
-TopMetal1 for the block's grid and TopMetal2 for the chip. The halos and channels inside
-the block are those of the specification (Floorplan) and need nothing from the chip. No
-halo between the block's edge and the chip's own cells has been derived.
+of the block (the abstract writer counted none outside them on final-1), so a chip wire
+there meets no metal of the block. The specification keeps TopMetal1 for the block's
+grid and TopMetal2 for the chip, and the abstract has no shape on TopMetal2.
+
+Inside the block the placement keep-outs below hold on the final database of run
+final-1. They are written by ``flow/macros.tcl`` and need nothing from the chip.
+
+===============================================  ==========================================
+Keep-out                                         Extent on final-1
+===============================================  ==========================================
+halo of each of the eight macros                 20 um on every side, hard, cut off at the
+                                                 core edge
+north-strip gaps (between ``well_buffer[0]``,    hard, x 254.56 to 364.24 um and 1148.72 to
+``emission_table[0]`` and ``survivor_ring[0]``)  1258.40 um, y 1151.30 to 1270.08 um
+south-strip gaps (between ``well_buffer[3]``,    soft (global placement only), same x,
+``emission_table[1]`` and ``survivor_ring[1]``)  y 98.90 to 217.68 um
+south channel under the south strip              80 um (y 18.90 to 98.90 um), open to cells
+===============================================  ==========================================
+
+No halo between the block's edge and the chip's own cells has been derived.
 
 The abstract carries no antenna figures, so the chip's antenna check cannot see the
 gates behind the block's inputs. The chip must place an ``sg13g2_antennanp`` beside each
@@ -80,36 +100,64 @@ The chip connects the block where its TopMetal2 straps cross the TopMetal1 pins.
 static drop analysis assumes horizontal chip straps, ``VDD`` and ``VSS`` alternating,
 each net every 200 um, the first ``VDD`` strap 50 um and the first ``VSS`` strap 150 um
 above the die's lower edge. ``scripts/power_sources.tcl`` writes the crossings (189 for
-``VDD``, 162 for ``VSS``) into ``signoff/power_sources.toml``, and sign-off of the
-database above fed the grid at exactly those points. A chip grid with a wider pitch must
-be analysed again.
+``VDD``, 162 for ``VSS``) into ``signoff/power_sources.toml``, and the supply pins of
+final-1 lie on exactly the straps that file was written from. A chip grid with a wider
+pitch must be analysed again.
 
-The specification allows 3% static drop per rail. With these feed points the block's
-own static drop is 0.126% (1.5 mV) for the workload run at the typical corner (run
-route-2), and its power is 39.3 mW, half of it in the clock tree. The drop of the chip's
-own grid adds to the block's, so the chip must keep its share of the supply drop to what
-remains.
+The specification allows 3% static drop per rail. Sign-off's ``ir`` check of run final-2
+fed the grid at exactly those 189 and 162 points, with ideal supplies there, and took
+the power of each cell from the workload run at the typical corner (1.2 V).
+
+=====  ===============  ===================  ========================================
+Rail   Static drop      Limit                Worst point (um)
+=====  ===============  ===================  ========================================
+VDD    1.50 mV, 0.125%  36 mV, 3%            (1060.08, 634.53), at a ``core_clk``
+                                             buffer
+VSS    1.06 mV, 0.088%  36 mV, 3%            (1058.85, 639.03)
+=====  ===============  ===================  ========================================
+
+Its ``power`` check gave the power of one instance in the workload run of the testbench
+(541.5 us at 8.47 ns, mode ``func``, typical corner, activity from a run without cell
+delays, so glitch power is left out).
+
+=================================  ==========
+Part                               Power (mW)
+=================================  ==========
+clock tree                         20.04
+flip-flops                         10.29
+combinational logic                4.67
+SRAM macros                        4.36
+one instance                       39.35
+four instances                     157.4
+=================================  ==========
+
+Of the 39.35 mW, 29.67 mW is internal, 9.66 mW switching and 0.015 mW leakage, and the
+workload took 21.3 uJ. The drop of the chip's own grid adds to the block's, so the chip
+must keep its share of the supply drop to what remains.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (8.47 ns) and ``cfg_clk`` (20 ns) are asynchronous. Their trees start at
-the clock pins. The table gives the latency from the pin to the block's flip-flops, with
-no driver at the pin and without derating, which is the latency that the timing models
-carry. A model's clock tree path runs from the clock pin to the earliest and to the
+the clock pins. The table gives the insertion delay from the pin to the block's
+flip-flops, with no driver at the pin and without derating, which is the latency that
+the timing models carry. The spread is the skew between the earliest and the latest
+flip-flop. A model's clock tree path runs from the clock pin to the earliest and to the
 latest clock pin inside the block. For ``core_clk`` the earliest pins are the memories',
-which are clocked about 0.8 ns ahead of the flip-flops for their input hold time.
+which are clocked about 0.8 ns ahead of the flip-flops for their input hold time. The
+figures were printed by ``scripts/check_views.py`` in run final-1, timing the final
+database with the SPEF view of each corner.
 
 =========  ==========  ====================  ==========  ===============  ==================
 Corner     Clock       Flip-flops            Mean        Spread           Model clock tree
                        (min to max, ns)      (ns)        (max - min, ns)  path (ns)
 =========  ==========  ====================  ==========  ===============  ==================
-slow       core_clk    2.384 to 2.864        2.584       0.480            1.709 to 2.864
-slow       cfg_clk     0.787 to 0.851        0.811       0.064            0.787 to 0.851
-typical    core_clk    1.531 to 1.831        1.653       0.300            1.070 to 1.831
-typical    cfg_clk     0.506 to 0.553        0.525       0.047            0.506 to 0.553
-fast       core_clk    1.056 to 1.265        1.142       0.209            0.723 to 1.265
-fast       cfg_clk     0.352 to 0.381        0.364       0.029            0.352 to 0.381
+slow       core_clk    2.353 to 2.852        2.582       0.499            1.696 to 2.852
+slow       cfg_clk     0.790 to 0.860        0.816       0.070            0.790 to 0.860
+typical    core_clk    1.510 to 1.825        1.653       0.315            1.063 to 1.825
+typical    cfg_clk     0.507 to 0.559        0.528       0.052            0.507 to 0.559
+fast       core_clk    1.043 to 1.262        1.142       0.219            0.721 to 1.262
+fast       cfg_clk     0.354 to 0.385        0.366       0.031            0.354 to 0.385
 =========  ==========  ====================  ==========  ===============  ==================
 
 ``core_clk`` reaches 6,094 flip-flops and ``cfg_clk`` 94. The clock gates' own latches
@@ -117,10 +165,20 @@ are not counted as flip-flops here.
 
 The port budgets count from the mean clock arrival that the constraints measure, with
 the ``sg13g2_buf_4`` driver at the clock pins and midway between the derated early and
-late arrivals. That mean is 2.683 ns for ``core_clk`` and 0.981 ns for ``cfg_clk`` at the
-slow corner, 1.710 and 0.625 ns at the typical corner, and 1.174 and 0.420 ns at the fast
-corner. The chip's clock tree must deliver its own launch and capture edges with that
-latency in mind.
+late arrivals. As the functional constraints measure it on the final database of
+final-1 with the SPEF view of each corner, that mean is 2.682 ns for ``core_clk`` and
+0.992 ns for ``cfg_clk`` at the slow corner, 1.711 and 0.632 ns at the typical corner,
+and 1.175 and 0.424 ns at the fast corner, and sign-off of run final-2 measured the same.
+The chip's clock tree must deliver its own launch and capture edges with that latency in
+mind.
+
+Registers on port paths must stay within 500 ps of that mean. Sign-off's ``clocks`` check
+of run final-2 found the farthest of the 143 ``core_clk`` port registers
+(``well_buffers.well_buffer[3].sram.read_data[11]``) 0.176 ns from the mean at the slow
+corner, 0.112 ns at the typical corner and 0.080 ns at the fast corner. The farthest of
+the 84 ``cfg_clk`` port registers (``reg_port_cfg.reg_rdata[4]``) lay 0.044, 0.030 and
+0.019 ns from it. The slowest clock-pin transition at the typical corner was 122.2 ps,
+against sign-off's bar of 150 ps.
 
 Both resets are active low and asserted asynchronously. ``core_rst_n`` is released
 through a two-stage synchronizer on ``core_clk`` and another on ``cfg_clk``, and
@@ -153,38 +211,121 @@ The timing models give each port a setup and hold time or a clock-to-output dela
 block's clock pin. They include the clock tree and leave out derating, uncertainty and
 the driver, which the chip applies itself, and the chip must time them with propagated
 clocks. The table gives the largest figure of each group at a 10 fF load, as the models
-give it.
+of run final-1 give it (the model side of the views check, each model timed alone in a
+wrapper).
 
 =========  ========================  ============  ============  ================
 Corner     Ports                     Setup (ns)    Hold (ns)     Clock to output
                                                                  (ns)
 =========  ========================  ============  ============  ================
-slow       ``s_axis`` inputs         -1.323        1.704
+slow       ``s_axis`` inputs         -1.409        1.694
 slow       ``s_axis_tready``                                     3.336
-slow       ``m_axis`` outputs                                    3.248
-slow       ``m_axis_tready``         0.630         1.297
-slow       ``reg_*`` inputs          0.723         0.306
-slow       ``reg_*`` outputs                                     2.527
-typical    ``s_axis`` inputs         -0.871        1.105
-typical    ``s_axis_tready``                                     2.101
-typical    ``m_axis`` outputs                                    2.051
-typical    ``m_axis_tready``         0.310         0.842
-typical    ``reg_*`` inputs          0.392         0.205
-typical    ``reg_*`` outputs                                     1.531
-fast       ``s_axis`` inputs         -0.636        0.763
-fast       ``s_axis_tready``                                     1.433
-fast       ``m_axis`` outputs                                    1.400
-fast       ``m_axis_tready``         0.134         0.608
-fast       ``reg_*`` inputs          0.214         0.161
-fast       ``reg_*`` outputs                                     0.963
+slow       ``m_axis`` outputs                                    3.801
+slow       ``m_axis_tready``         0.616         1.307
+slow       ``reg_*`` inputs          1.318         -0.093
+slow       ``reg_*`` outputs                                     2.414
+typical    ``s_axis`` inputs         -0.915        1.098
+typical    ``s_axis_tready``                                     2.099
+typical    ``m_axis`` outputs                                    2.394
+typical    ``m_axis_tready``         0.304         0.847
+typical    ``reg_*`` inputs          0.764         -0.039
+typical    ``reg_*`` outputs                                     1.465
+fast       ``s_axis`` inputs         -0.663        0.757
+fast       ``s_axis_tready``                                     1.431
+fast       ``m_axis`` outputs                                    1.637
+fast       ``m_axis_tready``         0.131         0.609
+fast       ``reg_*`` inputs          0.467         -0.022
+fast       ``reg_*`` outputs                                     0.924
 =========  ========================  ============  ============  ================
 
-A port's earliest clock-to-output delay lies at most 0.174 ns below its latest
-(``reg_err`` at the slow corner), and at most 0.059 ns at the fast corner. Fourteen
+A port's earliest clock-to-output delay lies at most 0.156 ns below its latest
+(``reg_err`` at the slow corner), and at most 0.051 ns at the fast corner. Fourteen
 ``m_axis_tdata`` bits are constant and have no arc. The long hold times at ``s_axis``
 and ``m_axis_tready`` come from the ``core_clk`` insertion delay. A chip register that
-is clocked near the block's mean arrival, 2.6 ns after the block's clock pin at the slow
-corner, meets them with any path delay.
+is clocked near the block's mean arrival, 2.58 ns after the block's clock pin at the
+slow corner, meets them with any path delay.
+
+Pipeline stages
+---------------
+
+The specification limits the worst-path delay of the longest stage from E1 to A3 to 1.4
+times that of the shortest. The table below is the hand-off table of run final-1. It was
+printed by ``scripts/stage_table.py`` in ``make signoff`` on the final database with its
+own SPEF (``6_final.spef``), at the slow corner with ``constraints/func.sdc``, the wires
+at 1.12 times their nominal capacitance and propagated clocks. A stage's delay is the
+data arrival at the D pin of its end register less the launching clock's arrival at the
+start flip-flop, derated by 5% and with clock-to-output included. Only flip-flops launch,
+so the SRAM read is not counted. The end registers of each stage are listed in
+``flow/stages.tcl``.
+
+=====  ==========  =======================================================================  ============================================================================
+Stage  Delay (ns)  Start of the worst path                                                  End of the worst path
+=====  ==========  =======================================================================  ============================================================================
+E1     5.719       ``decoder_core.lane_pair[2].emission_unit.buffer_select[0]$_DFF_PN0_``   ``decoder_core.lane_pair[2].emission_unit.late_clip$_DFF_PN0_``
+E2     6.080       ``decoder_core.lane_pair[1].emission_unit.late_clip$_DFF_PN0_``          ``decoder_core.lane_pair[1].emission_unit.square[18]$_DFF_PN0_``
+E3     6.308       ``decoder_core.lane_pair[2].emission_unit.late_weight[1]$_DFF_PN0_``     ``decoder_core.lane_pair[2].emission_unit.normalized_emission[15]$_DFF_PN0_``
+A1     7.523       ``decoder_core.store.read_copy[27].bank_bit$_DFF_PN0__clone2``           ``decoder_core.lane_pair[0].acs_unit.pair_second[66]$_DFF_PN0_``
+A2     6.826       ``decoder_core.lane_pair[0].acs_unit.pair_best[53]$_DFF_PN0_``           ``decoder_core.lane_pair[0].acs_unit.second[6]$_DFF_PN0_``
+A3     6.583       ``decoder_core.lane_pair[3].acs_unit.best[1]$_DFF_PN0_``                 ``decoder_core.lane_pair[3].acs_unit.registered_metric[11]$_DFF_PN0_``
+=====  ==========  =======================================================================  ============================================================================
+
+The longest stage is A1 at 7.523 ns and the shortest E1 at 5.719 ns, a ratio of 1.316
+against the specification's 1.4, and the script ended with ``stage balance: PASS``. A1
+lies 0.123 ns above the 5.3 to 7.4 ns window that the specification (Stage balance) sets
+for each stage, and ``signoff/pending`` lists it under ``stage_window``. Every other stage
+lies inside the window.
+
+Cloned registers
+----------------
+
+Registers that drove more than 24 loads at placement were cloned by location in the
+placement stage of run final-1, and their record is the hand-off table of cloned
+registers. ``flow/clone.tcl`` wrote it as ``clone_record.csv``. Loads are counted
+through buffers and inverters. Slack is setup slack at the slow corner with
+``constraints/func.sdc``, parasitics estimated from placement and ideal clocks, with the
+A3 end registers at 0.75 ns of setup uncertainty as the flow repairs them. The figure
+before is taken before the first round, and the figure after once the copies are
+buffered and legally placed, ahead of the setup repair that follows. Q slack is the worst
+path through the register's output, and D slack the worst path into its input.
+``scripts/fanout_report.tcl`` then read the record against the final database in
+``make signoff`` and wrote the state of each cloned register in the final netlist as
+``clone_state.csv`` (copies present, largest fanout of a copy).
+
+Both files are kept in ``runs/`` as ``runs/clone_record.csv`` and
+``runs/clone_state.csv``. They are generated files, copied unchanged from the reports of
+run final-1, one row per cloned register under the header line that the generator
+writes. Run final-2 wrote the same two files. The table below sums them by register group (``lane_pair[*].`` left out of the
+emission names).
+
+=================================================  =========  ======  ========  ========  =============  =============  =========
+Register group                                     Count      Clones  Fanout    Fanout    Worst Q slack  Worst D slack  Largest
+                                                                      before    after     before, after  before, after  fanout in
+                                                                                          (ns)           (ns)           final
+                                                                                                                        netlist
+=================================================  =========  ======  ========  ========  =============  =============  =========
+``decoder_core.store.read_copy[*].bank_bit``       32         64      65        23        0.712, 0.681   5.586, 5.563   23
+``decoder_core.store.read_copy[*].slot_bit``       32         32      33        17        0.631, 0.660   5.117, 4.912   17
+``emission_unit.late_weight[*]``                   18         18      26 to 37  14 to 19  1.923, 1.770   7.496, 7.175   19
+``emission_unit.buffer_select[*]``                 8          12      33 to 65  17 to 23  2.076, 2.352   7.366, 7.030   23
+``traceback.engine[*].unit.margin_select[*]``      4          5       27 to 54  14 to 24  0.927, -0.114  2.821, 2.363   24
+``decoder_core.tables.select_copy[*].select_bit``  2          4       65        23        4.712, 5.092   6.977, 6.063   23
+``decoder_core.tables.select_copy[*].half_bit``    2          2       33        17        4.502, 5.012   6.704, 6.235   17
+``decoder_core.read_copy[*].bank_bit`` (round 2)   2          4       49        17        5.586, 5.563   6.217, 5.834   17
+``decoder_core.read_copy[*].slot_bit`` (round 2)   2          2       33 to 35  17 to 18  5.117, 4.912   7.406, 6.372   18
+``decoder_core.control[7].held_slot``              1          1       29        15        4.957, 4.527   7.507, 6.180   15
+``call_output.read_buffer[0]``                     1          1       37        19        4.146, 4.245   7.529, 7.413   19
+all                                                104        145     26 to 65  14 to 24  0.631, -0.114  2.821, 2.363   24
+=================================================  =========  ======  ========  ========  =============  =============  =========
+
+The first round cloned 100 registers and the second round 4, the read selects of the
+metric store, whose loads the first round's clones had raised. Of the 104 registers, 63
+got one clone and 41 got two. The largest loss of Q slack was 1.520 ns, on
+``traceback.engine[1].unit.margin_select[2]`` (2.149 to 0.629 ns). The only negative
+figure, -0.114 ns on ``traceback.engine[0].unit.margin_select[2]``, was taken before the
+setup repair that follows the clone step, which ended the placement stage at a worst
+slack of +0.18 ns. In the final netlist all 104 registers have every copy, no copy
+drives more than 24 loads, and the fanout report over all 6,188 registers found none
+over 24 (``fanout: PASS``, 133 antenna diodes not counted as loads).
 
 Test
 ----
@@ -192,26 +333,34 @@ Test
 In functional operation ``test_mode`` and ``scan_en`` are held at 0. In scan shift both
 are 1 and both resets are held at 1, and in test mode the reset synchronizers are
 bypassed, so the resets act from their pins. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``.
+``scan_out[i]``, and both pins sit on the south edge below the ends of their chain.
 
-=======  ==========  ===========
-Chains   Clock       Flip-flops
-=======  ==========  ===========
-0, 2, 4  core_clk    870 each
-1, 3, 5  core_clk    871 each
-6        core_clk    871
-7        cfg_clk     94
-=======  ==========  ===========
+=====  ==========  ===========  ============================  =============================
+Chain  Clock       Flip-flops   ``scan_in`` position (um)     ``scan_out`` position (um)
+=====  ==========  ===========  ============================  =============================
+0      core_clk    870          287.04                        364.80
+1      core_clk    871          404.16                        595.20
+2      core_clk    870          604.80                        839.04
+3      core_clk    871          852.48                        1007.04
+4      core_clk    870          1131.84                       1482.24
+5      core_clk    871          1493.76                       1733.76
+6      core_clk    871          1742.40                       1864.32
+7      cfg_clk     94           325.44                        733.44
+=====  ==========  ===========  ============================  =============================
 
 The 6,188 scan flip-flops and the chain lengths were counted by the floorplan check in
-the ``make signoff`` run on the database above, whose scan shift simulation shifted
-every chain through. No chain mixes clocks or ends on a synchronizer's first stage.
+``make signoff`` on the final database of run final-1, which also found no flip-flop
+without scan. ``scripts/scan_sim`` shifted every chain through in the same run
+(``scan_sim: PASS, 8 chains shifted 999 cycles``). No chain mixes clocks. No chain ends
+on a synchronizer's first stage, which sign-off's crossings check of final-1 would have
+reported as a second fanout of that stage.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final database into
-``build/flow/views``, and then checks them. ``flow/views.mk`` holds the rules.
+``build/flow/views``, and then checks them. ``flow/views.mk`` holds the rules, and in run
+final-1 ``make signoff`` ran them as ``make views-check views-selftest``.
 
 =======================================  ==============================================
 File                                     Contents
@@ -229,18 +378,21 @@ File                                     Contents
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The fast
 views use the memories' models at -55 C, the nearest that the kit provides, with the
 cells at -40 C. The wires are extracted once with the kit's OpenRCX rules and read at
-1.12, 1.0 and 0.88 times their nominal capacitance, as sign-off reads them, and the three
-SPEF files equal sign-off's own for the database above.
+1.12, 1.0 and 0.88 times their nominal capacitance, as sign-off reads them. The three
+SPEF files of final-1 and of run final-2 equal sign-off's own, line for line apart from
+the date.
 
 Each timing model is written in an OpenROAD session with that corner alone loaded,
 because with several corners in one session every model takes the slow corner's
 clock-to-output. It is written from a copy of the functional constraints without
 ``set_driving_cell`` and ``set_load``. The writer counts a driving cell into every arc,
 the clock pin's too, and it counts a port load into every clock-to-output, to which the
-chip then adds its own load. At the slow corner a 10 fF load left in the copy made the
-clock-to-output 43 to 52 ps late, and the driving cell moved every figure by 0.10 ns
-(``core_clk``) to 0.17 ns (``cfg_clk``). The constraint files are written at the slow
-corner, so each port budget names the register nearest the mean clock arrival there.
+chip then adds its own load. Slow-corner models of final-1 written with either left in,
+and timed as the check times them, show the size of both. A 10 fF load made the
+clock-to-output 37 to 53 ps late. The driving cell made the clock-to-output 0.10 ns late
+on ``core_clk`` and 0.17 to 0.18 ns on ``cfg_clk``, and moved setup and hold by 0.06 to
+0.16 ns. The constraint files are written at the slow corner, so each port budget names
+the register nearest the mean clock arrival there.
 
 ``scripts/check_views.py`` checks the views and fails on any of these:
 
@@ -260,30 +412,35 @@ corner, so each port budget names the register nearest the mean clock arrival th
 
 Setup and hold agree to the printed digits, because the same timer reads the same
 parasitics on both sides. The models lump each output net's wire with the external load,
-which put their clock-to-output 2.0 to 2.5 ps early at 10 fF on the database above. The
-tolerance of 10 ps keeps clear of that, and a load left in the constraints, a driving
-cell at the clock pins or a second corner in the session all exceed it. The check's
-figures on the database above:
+which put their clock-to-output up to 2.43 ps early at 10 fF on final-1. The tolerance of
+10 ps keeps clear of that, and a load left in the constraints, a driving cell at the
+clock pins or a second corner in the session all exceed it. On final-1 the check
+compared 204 ports across the netlist, the abstract and the three models, found 27
+supply straps of each net on TopMetal1 and every signal pin on its planned edge (67 west,
+35 east, 102 south), matched each model's latest clock tree path to the block to the
+printed digits, and ended with ``views check: passed, tolerance 10 ps``. Its timing
+figures:
 
 =========  ======================  =======  ===============================
 Corner     Figure                  Ports    Largest difference, model
                                             minus block (ps)
 =========  ======================  =======  ===============================
-slow       setup, hold             113      +0.01
-slow       latest clock to output  55       -2.44 (``reg_rdata[10]``)
-slow       earliest                55       -2.08 (``reg_rdata[10]``)
-typical    setup, hold             113      +0.01
-typical    latest clock to output  55       -2.40 (``reg_rdata[15]``)
-typical    earliest                55       -2.05 (``reg_rdata[15]``)
-fast       setup, hold             113      +0.01
-fast       latest clock to output  55       -2.46 (``reg_rdata[15]``)
-fast       earliest                55       -2.02 (``reg_rdata[15]``)
+slow       setup, hold             113      +0.01 (setup, ``reg_addr[2]``)
+slow       latest clock to output  55       -2.36 (``reg_rdata[4]``)
+slow       earliest                55       -2.06 (``reg_rdata[4]``)
+typical    setup, hold             113      +0.01 (setup, ``reg_addr[10]``)
+typical    latest clock to output  55       -2.40 (``reg_rdata[4]``)
+typical    earliest                55       -2.06 (``reg_rdata[15]``)
+fast       setup, hold             113      -0.01 (setup, ``reg_wdata[0]``)
+fast       latest clock to output  55       -2.43 (``reg_rdata[4]``)
+fast       earliest                55       -2.08 (``reg_err``)
 =========  ======================  =======  ===============================
 
 ``make views-selftest`` feeds the check a copy with ``reg_we`` taken out of the netlist,
 ``s_axis_tvalid`` moved to the east edge, the typical model missing, and at the fast
 corner the clock-to-output of ``m_axis_tvalid`` made 50 ps late and the hold time of
-``s_axis_tlast`` 20 ps short, and passes only when the check reports each of them.
+``s_axis_tlast`` 20 ps short, and passes only when the check reports each of them. It
+passed on the views of final-1 and on those of run final-2.
 
 The views do not cover the shift mode, which has no timing model. The models list
 ``VDD`` and ``VSS`` as inputs without arcs. The abstract has not been placed in a chip

@@ -5,7 +5,8 @@ The ``basecaller`` block decodes wells of flow signals into homopolymer calls wi
 32-state Viterbi decoder and a per-flow quality. It is hardened flat on IHP SG13G2 at
 118 MHz (``core_clk``, 8.47 ns) with a 50 MHz register port (``cfg_clk``), and the chip
 places it four times. It contains eight SRAM macros and about 33,000 standard cells
-(44,000 as built). The ports, the register map and the behaviour seen at them are given
+(47,680 after synthesis and 50,341 placed in run final-2, of which 38,074 are logic
+cells). The ports, the register map and the behaviour seen at them are given
 in the Aberlour-BC interface specification. This document gives the decoding rules, the
 units, the pipeline, the memories, the well life cycle, and the physical plan.
 
@@ -530,9 +531,12 @@ extracted it at 68 fF against the pin's 64 fF (a load 240 um away), so the limit
 not left to the estimate. At placement 82 of the 320 macro outputs were that far.
 
 What the routed wires still break is repaired on the routed database by
-``flow/eco.tcl``: the design is extracted, slew, capacitance and fanout are repaired,
-then setup where it is negative and hold, only the new and resized cells are legalized,
-and the touched nets are routed again.
+``flow/eco.tcl``. The database is extracted in a session of its own and the extraction
+is read at each corner's factor. A repeater over its slew or capacitance limit is
+resized, any other such driver gets a buffer at its pin, and setup or hold is repaired
+only where it is negative. Only the new and resized cells are legalized, and only the
+nets whose pins changed or whose cells moved are routed again, so every other wire stays
+as it was routed.
 
 RTL units and their connections
 -------------------------------

@@ -103,7 +103,7 @@ smallest slack after is +0.50 ns. The D slack falls where a driver gained the cl
 D pins, by 1.22 ns at most, and stays above +2.1 ns.
 
 .. csv-table::
-   :file: clone_record.csv
+   :file: clone_record_place2.csv
    :header-rows: 1
 
 Not checked

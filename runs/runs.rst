@@ -70,3 +70,43 @@ standard-cell area without macros.
      - 50,489 at sign-off (50,485 minimum-area)
      - 878,059
      - ``route_closure.rst``, ``signoff.csv``
+   * - route-2, incremental ECO
+     - 62da20e (RTL c7cd027)
+     - ECO on the routed database, GDS
+     - +0.349 (sign-off)
+     - 0
+     - +0.021 (sign-off, fast corner)
+     - 0
+     - not run
+     - not measured
+     - ``eco_route2.rst``
+   * - final-1
+     - 3e57880 to routing, d49f299 for the ECO stage
+     - routed, ECO, GDS; sign-off stopped
+     - -0.49 routed, +0.06 after the ECO
+     - 0
+     - +0.077 (sign-off, fast corner)
+     - 0
+     - 0 (router)
+     - 890,326
+     - ``final_closure.rst``
+   * - final-2
+     - d173114 (database to routing of final-1)
+     - ECO, GDS, recorded sign-off: SIGNOFF PASS
+     - +0.059 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off)
+     - 890,326
+     - ``final_closure.rst``, ``signoff.csv``
+   * - try-a1
+     - 3e57880 with an A1 stage margin of 0.4 ns
+     - global route
+     - +0.10
+     - 0
+     - +0.10
+     - 0
+     - not run
+     - not measured
+     - ``final_closure.rst``
