@@ -54,9 +54,10 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
-# stage A3 is repaired to 0.5 ns inside the clock, so that it ends within the
-# architecture's 7.4 ns window (flow/stages.tcl)
-export STAGE_SETUP_MARGIN = A3 0.5
+# stages A1 and A3 are repaired to 0.4 and 0.5 ns inside the clock, so that they
+# end within the architecture's 7.4 ns window once routed (flow/stages.tcl). run
+# final-2 left A1 at the general 0.1 ns and routed it at 7.523 ns
+export STAGE_SETUP_MARGIN = A1 0.4 A3 0.5
 # repair_design works to 80% of the slew and capacitance limits, since the routed
 # wires load the memory pins more than the estimate (run route-1: 0.07 pF on
 # A_DOUT against 0.064 pF, and 0.61 ns at A_DIN against 0.6 ns)
