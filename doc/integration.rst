@@ -5,13 +5,21 @@ The ``basecaller`` macro is a flat hard block with eight SRAMs, placed four time
 chip. This document gives what the chip needs to place, connect, time and power it. The
 ports and their behaviour are in the interface specification.
 
-Unless a figure names another source, it was measured on the final database of run
-final-2, which ended in SIGNOFF PASS at commit d173114 (``runs/final_closure.rst``). The
-database up to routing was built by ``make signoff`` from an empty build folder in a
-clean checkout, and is what a clean checkout of d173114 rebuilds, since every stage is
-stamped with the content of its inputs. Run final-1 wrote the same views from the same
-routed design, identical apart from the dates in the GDS and SPEF headers, and some
-figures below were read on it. The views listed under Views are written by ``make views``
+The signed-off database is that of run final-3 at commit a5fbcd5
+(``runs/final_closure.rst``), and a figure that names no other source was measured on
+it. Its stages up to routing were built by run try-a1 from the same inputs on 6 threads
+and kept by their stamps, and ``make signoff`` ran the ECO stage, the finish, the
+project's checks, the views and sign-off on them. The stamps do not hold the thread
+count, and a clean rebuild on 8 threads has not been run, so a clean checkout of a5fbcd5
+may rebuild a database that differs from it in detail.
+
+Run final-3 placed and routed the block afresh. The sign-off figures below are still
+those of run final-2 (commit d173114), because sign-off of final-3 had not finished when
+they were written. They are the static drop, the power, the mean clock arrival that the
+constraints measure, the distance of the port registers from that mean and the slowest
+clock-pin transition. The port figures of the timing models are also final-2's. Run
+final-1 wrote the same views as final-2 from the same routed design, and some of these
+figures were read on final-1. The views listed under Views are written by ``make views``
 and by ``make signoff``.
 
 Outline and pins
@@ -24,7 +32,7 @@ after scan replacement and the 667,803 um2 of macros at 53% starting utilization
 
 Every signal pin is a 0.20 x 0.72 um rectangle that touches the die edge. The positions
 below run along the edge from the die's lower left corner. They were read from the
-abstract of run final-1, which matches the final database pin for pin.
+abstract of run final-3, and every pin lies where it lay in the abstract of run final-1.
 
 ==============================  =====  ======  ================================
 Ports                           Edge   Layer   Position along the edge (um)
@@ -59,7 +67,7 @@ Halos and keep-outs
 The abstract obstructs Metal1 to Metal5 over the whole outline, so the chip routes
 nothing across the block below TopMetal1 and reaches the signal pins from outside the
 edge. TopMetal1 is left open between the supply pins, which cover every TopMetal1 shape
-of the block (the abstract writer counted none outside them on final-1), so a chip wire
+of the block (the abstract writer counted none outside them on final-3), so a chip wire
 there meets no metal of the block. The specification keeps TopMetal1 for the block's
 grid and TopMetal2 for the chip, and the abstract has no shape on TopMetal2.
 
@@ -101,12 +109,13 @@ static drop analysis assumes horizontal chip straps, ``VDD`` and ``VSS`` alterna
 each net every 200 um, the first ``VDD`` strap 50 um and the first ``VSS`` strap 150 um
 above the die's lower edge. ``scripts/power_sources.tcl`` writes the crossings (189 for
 ``VDD``, 162 for ``VSS``) into ``signoff/power_sources.toml``, and the supply pins of
-final-1 lie on exactly the straps that file was written from. A chip grid with a wider
+final-3 lie on exactly the straps that file was written from. A chip grid with a wider
 pitch must be analysed again.
 
-The specification allows 3% static drop per rail. Sign-off's ``ir`` check of run final-2
-fed the grid at exactly those 189 and 162 points, with ideal supplies there, and took
-the power of each cell from the workload run at the typical corner (1.2 V).
+The specification allows 3% static drop per rail. The figures below are from run
+final-2. Its ``ir`` check fed the grid at exactly those 189 and 162 points, with ideal
+supplies there, and took the power of each cell from the workload run at the typical
+corner (1.2 V).
 
 =====  ===============  ===================  ========================================
 Rail   Static drop      Limit                Worst point (um)
@@ -116,9 +125,9 @@ VDD    1.50 mV, 0.125%  36 mV, 3%            (1060.08, 634.53), at a ``core_clk`
 VSS    1.06 mV, 0.088%  36 mV, 3%            (1058.85, 639.03)
 =====  ===============  ===================  ========================================
 
-Its ``power`` check gave the power of one instance in the workload run of the testbench
-(541.5 us at 8.47 ns, mode ``func``, typical corner, activity from a run without cell
-delays, so glitch power is left out).
+The ``power`` check of run final-2 gave the power of one instance in the workload run of
+the testbench (541.5 us at 8.47 ns, mode ``func``, typical corner, activity from a run
+without cell delays, so glitch power is left out).
 
 =================================  ==========
 Part                               Power (mW)
@@ -145,19 +154,19 @@ the timing models carry. The spread is the skew between the earliest and the lat
 flip-flop. A model's clock tree path runs from the clock pin to the earliest and to the
 latest clock pin inside the block. For ``core_clk`` the earliest pins are the memories',
 which are clocked about 0.8 ns ahead of the flip-flops for their input hold time. The
-figures were printed by ``scripts/check_views.py`` in run final-1, timing the final
+figures were printed by ``scripts/check_views.py`` in run final-3, timing the final
 database with the SPEF view of each corner.
 
 =========  ==========  ====================  ==========  ===============  ==================
 Corner     Clock       Flip-flops            Mean        Spread           Model clock tree
                        (min to max, ns)      (ns)        (max - min, ns)  path (ns)
 =========  ==========  ====================  ==========  ===============  ==================
-slow       core_clk    2.353 to 2.852        2.582       0.499            1.696 to 2.852
-slow       cfg_clk     0.790 to 0.860        0.816       0.070            0.790 to 0.860
-typical    core_clk    1.510 to 1.825        1.653       0.315            1.063 to 1.825
-typical    cfg_clk     0.507 to 0.559        0.528       0.052            0.507 to 0.559
-fast       core_clk    1.043 to 1.262        1.142       0.219            0.721 to 1.262
-fast       cfg_clk     0.354 to 0.385        0.366       0.031            0.354 to 0.385
+slow       core_clk    2.365 to 2.858        2.583       0.493            1.701 to 2.858
+slow       cfg_clk     0.789 to 0.858        0.814       0.069            0.789 to 0.858
+typical    core_clk    1.519 to 1.829        1.653       0.310            1.066 to 1.829
+typical    cfg_clk     0.507 to 0.558        0.527       0.051            0.507 to 0.558
+fast       core_clk    1.049 to 1.265        1.142       0.216            0.723 to 1.265
+fast       cfg_clk     0.354 to 0.384        0.365       0.030            0.354 to 0.384
 =========  ==========  ====================  ==========  ===============  ==================
 
 ``core_clk`` reaches 6,094 flip-flops and ``cfg_clk`` 94. The clock gates' own latches
@@ -169,6 +178,7 @@ late arrivals. As the functional constraints measure it on the final database of
 final-1 with the SPEF view of each corner, that mean is 2.682 ns for ``core_clk`` and
 0.992 ns for ``cfg_clk`` at the slow corner, 1.711 and 0.632 ns at the typical corner,
 and 1.175 and 0.424 ns at the fast corner, and sign-off of run final-2 measured the same.
+These means and the figures in the next paragraph have not yet been taken on final-3.
 The chip's clock tree must deliver its own launch and capture edges with that latency in
 mind.
 
@@ -212,7 +222,8 @@ block's clock pin. They include the clock tree and leave out derating, uncertain
 the driver, which the chip applies itself, and the chip must time them with propagated
 clocks. The table gives the largest figure of each group at a 10 fF load, as the models
 of run final-1 give it (the model side of the views check, each model timed alone in a
-wrapper).
+wrapper). The models of final-3 have not been read for it, and the views check compares
+them with the block under Views.
 
 =========  ========================  ============  ============  ================
 Corner     Ports                     Setup (ns)    Hold (ns)     Clock to output
@@ -249,7 +260,7 @@ Pipeline stages
 ---------------
 
 The specification limits the worst-path delay of the longest stage from E1 to A3 to 1.4
-times that of the shortest. The table below is the hand-off table of run final-1. It was
+times that of the shortest. The table below is the hand-off table of run final-3. It was
 printed by ``scripts/stage_table.py`` in ``make signoff`` on the final database with its
 own SPEF (``6_final.spef``), at the slow corner with ``constraints/func.sdc``, the wires
 at 1.12 times their nominal capacitance and propagated clocks. A stage's delay is the
@@ -258,43 +269,44 @@ start flip-flop, derated by 5% and with clock-to-output included. Only flip-flop
 so the SRAM read is not counted. The end registers of each stage are listed in
 ``flow/stages.tcl``.
 
-=====  ==========  =======================================================================  ============================================================================
-Stage  Delay (ns)  Start of the worst path                                                  End of the worst path
-=====  ==========  =======================================================================  ============================================================================
-E1     5.719       ``decoder_core.lane_pair[2].emission_unit.buffer_select[0]$_DFF_PN0_``   ``decoder_core.lane_pair[2].emission_unit.late_clip$_DFF_PN0_``
-E2     6.080       ``decoder_core.lane_pair[1].emission_unit.late_clip$_DFF_PN0_``          ``decoder_core.lane_pair[1].emission_unit.square[18]$_DFF_PN0_``
-E3     6.308       ``decoder_core.lane_pair[2].emission_unit.late_weight[1]$_DFF_PN0_``     ``decoder_core.lane_pair[2].emission_unit.normalized_emission[15]$_DFF_PN0_``
-A1     7.523       ``decoder_core.store.read_copy[27].bank_bit$_DFF_PN0__clone2``           ``decoder_core.lane_pair[0].acs_unit.pair_second[66]$_DFF_PN0_``
-A2     6.826       ``decoder_core.lane_pair[0].acs_unit.pair_best[53]$_DFF_PN0_``           ``decoder_core.lane_pair[0].acs_unit.second[6]$_DFF_PN0_``
-A3     6.583       ``decoder_core.lane_pair[3].acs_unit.best[1]$_DFF_PN0_``                 ``decoder_core.lane_pair[3].acs_unit.registered_metric[11]$_DFF_PN0_``
-=====  ==========  =======================================================================  ============================================================================
+=====  ==========  =============================================================================  =============================================================================
+Stage  Delay (ns)  Start of the worst path                                                        End of the worst path
+=====  ==========  =============================================================================  =============================================================================
+E1     5.721       ``decoder_core.lane_pair[2].emission_unit.buffer_select[0]$_DFF_PN0_``         ``decoder_core.lane_pair[2].emission_unit.late_clip$_DFF_PN0_``
+E2     5.982       ``decoder_core.lane_pair[1].emission_unit.late_clip$_DFF_PN0_``                ``decoder_core.lane_pair[1].emission_unit.square[18]$_DFF_PN0_``
+E3     6.285       ``decoder_core.lane_pair[2].emission_unit.late_weight[1]$_DFF_PN0_``           ``decoder_core.lane_pair[2].emission_unit.normalized_emission[15]$_DFF_PN0_``
+A1     7.289       ``decoder_core.lane_pair[1].acs_unit.state_copy[1].length_bits[2]$_DFF_PN0_``  ``decoder_core.lane_pair[1].acs_unit.pair_second[34]$_DFF_PN0_``
+A2     6.779       ``decoder_core.lane_pair[0].acs_unit.pair_best[53]$_DFF_PN0_``                 ``decoder_core.lane_pair[0].acs_unit.second[6]$_DFF_PN0_``
+A3     6.558       ``decoder_core.lane_pair[3].acs_unit.best[1]$_DFF_PN0_``                       ``decoder_core.lane_pair[3].acs_unit.registered_metric[11]$_DFF_PN0_``
+=====  ==========  =============================================================================  =============================================================================
 
-The longest stage is A1 at 7.523 ns and the shortest E1 at 5.719 ns, a ratio of 1.316
-against the specification's 1.4, and the script ended with ``stage balance: PASS``. A1
-lies 0.123 ns above the 5.3 to 7.4 ns window that the specification (Stage balance) sets
-for each stage, and ``signoff/pending`` lists it under ``stage_window``. Every other stage
-lies inside the window.
+The longest stage is A1 at 7.289 ns and the shortest E1 at 5.721 ns, a ratio of 1.274
+against the specification's 1.4, and the script ended with ``stage balance: PASS``. Every
+stage lies inside the 5.3 to 7.4 ns window that the specification (Stage balance) sets
+for each stage, A1 with 0.111 ns to spare, because the flow repairs A1's end registers
+to 0.4 ns of setup slack. Run final-2 had routed A1 at 7.523 ns, above the window.
 
 Cloned registers
 ----------------
 
 Registers that drove more than 24 loads at placement were cloned by location in the
-placement stage of run final-1, and their record is the hand-off table of cloned
-registers. ``flow/clone.tcl`` wrote it as ``clone_record.csv``. Loads are counted
-through buffers and inverters. Slack is setup slack at the slow corner with
-``constraints/func.sdc``, parasitics estimated from placement and ideal clocks, with the
-A3 end registers at 0.75 ns of setup uncertainty as the flow repairs them. The figure
-before is taken before the first round, and the figure after once the copies are
-buffered and legally placed, ahead of the setup repair that follows. Q slack is the worst
-path through the register's output, and D slack the worst path into its input.
-``scripts/fanout_report.tcl`` then read the record against the final database in
-``make signoff`` and wrote the state of each cloned register in the final netlist as
+placement stage of run try-a1, whose database run final-3 took over, and their record is
+the hand-off table of cloned registers. ``flow/clone.tcl`` wrote it as
+``clone_record.csv``. Loads are counted through buffers and inverters. Slack is setup
+slack at the slow corner with ``constraints/func.sdc``, parasitics estimated from
+placement and ideal clocks, with the A1 end registers at 0.65 ns and the A3 end
+registers at 0.75 ns of setup uncertainty as the flow repairs them. The figure before is
+taken before the first round, and the figure after once the copies are buffered and
+legally placed, ahead of the setup repair that follows. Q slack is the worst path
+through the register's output, and D slack the worst path into its input. In run
+final-3, ``scripts/fanout_report.tcl`` then read the record against the final database
+in ``make signoff`` and wrote the state of each cloned register in the final netlist as
 ``clone_state.csv`` (copies present, largest fanout of a copy).
 
 Both files are kept in ``runs/`` as ``runs/clone_record.csv`` and
 ``runs/clone_state.csv``. They are generated files, copied unchanged from the reports of
-run final-1, one row per cloned register under the header line that the generator
-writes. Run final-2 wrote the same two files. The table below sums them by register group (``lane_pair[*].`` left out of the
+run final-3, one row per cloned register under the header line that the generator
+writes. The table below sums them by register group (``lane_pair[*].`` left out of the
 emission names).
 
 =================================================  =========  ======  ========  ========  =============  =============  =========
@@ -303,8 +315,8 @@ Register group                                     Count      Clones  Fanout    
                                                                                           (ns)           (ns)           final
                                                                                                                         netlist
 =================================================  =========  ======  ========  ========  =============  =============  =========
-``decoder_core.store.read_copy[*].bank_bit``       32         64      65        23        0.712, 0.681   5.586, 5.563   23
-``decoder_core.store.read_copy[*].slot_bit``       32         32      33        17        0.631, 0.660   5.117, 4.912   17
+``decoder_core.store.read_copy[*].bank_bit``       32         64      65        23        0.312, 0.281   5.586, 5.563   23
+``decoder_core.store.read_copy[*].slot_bit``       32         32      33        17        0.231, 0.260   5.117, 4.912   17
 ``emission_unit.late_weight[*]``                   18         18      26 to 37  14 to 19  1.923, 1.770   7.496, 7.175   19
 ``emission_unit.buffer_select[*]``                 8          12      33 to 65  17 to 23  2.076, 2.352   7.366, 7.030   23
 ``traceback.engine[*].unit.margin_select[*]``      4          5       27 to 54  14 to 24  0.927, -0.114  2.821, 2.363   24
@@ -314,7 +326,7 @@ Register group                                     Count      Clones  Fanout    
 ``decoder_core.read_copy[*].slot_bit`` (round 2)   2          2       33 to 35  17 to 18  5.117, 4.912   7.406, 6.372   18
 ``decoder_core.control[7].held_slot``              1          1       29        15        4.957, 4.527   7.507, 6.180   15
 ``call_output.read_buffer[0]``                     1          1       37        19        4.146, 4.245   7.529, 7.413   19
-all                                                104        145     26 to 65  14 to 24  0.631, -0.114  2.821, 2.363   24
+all                                                104        145     26 to 65  14 to 24  0.231, -0.114  2.821, 2.363   24
 =================================================  =========  ======  ========  ========  =============  =============  =========
 
 The first round cloned 100 registers and the second round 4, the read selects of the
@@ -325,7 +337,12 @@ figure, -0.114 ns on ``traceback.engine[0].unit.margin_select[2]``, was taken be
 setup repair that follows the clone step, which ended the placement stage at a worst
 slack of +0.18 ns. In the final netlist all 104 registers have every copy, no copy
 drives more than 24 loads, and the fanout report over all 6,188 registers found none
-over 24 (``fanout: PASS``, 133 antenna diodes not counted as loads).
+over 24 (``fanout: PASS``, 138 antenna diodes not counted as loads).
+
+The record differs from that of run final-2 only in the Q slack of the 64 read selects of
+the metric store, which is 0.4 ns lower before and after, because they launch A1 paths
+and A1's end registers now carry 0.4 ns more setup uncertainty. The clone state equals
+final-2's.
 
 Test
 ----
@@ -349,7 +366,7 @@ Chain  Clock       Flip-flops   ``scan_in`` position (um)     ``scan_out`` posit
 =====  ==========  ===========  ============================  =============================
 
 The 6,188 scan flip-flops and the chain lengths were counted by the floorplan check in
-``make signoff`` on the final database of run final-1, which also found no flip-flop
+``make signoff`` on the final database of run final-3, which also found no flip-flop
 without scan. ``scripts/scan_sim`` shifted every chain through in the same run
 (``scan_sim: PASS, 8 chains shifted 999 cycles``). No chain mixes clocks. No chain ends
 on a synchronizer's first stage, which sign-off's crossings check of final-1 would have
@@ -360,7 +377,7 @@ Views
 
 ``make views`` writes the hand-off views from the final database into
 ``build/flow/views``, and then checks them. ``flow/views.mk`` holds the rules, and in run
-final-1 ``make signoff`` ran them as ``make views-check views-selftest``.
+final-3 ``make signoff`` ran them as ``make views-check views-selftest``.
 
 =======================================  ==============================================
 File                                     Contents
@@ -380,7 +397,7 @@ views use the memories' models at -55 C, the nearest that the kit provides, with
 cells at -40 C. The wires are extracted once with the kit's OpenRCX rules and read at
 1.12, 1.0 and 0.88 times their nominal capacitance, as sign-off reads them. The three
 SPEF files of final-1 and of run final-2 equal sign-off's own, line for line apart from
-the date.
+the date. Those of final-3 have not been compared with sign-off's.
 
 Each timing model is written in an OpenROAD session with that corner alone loaded,
 because with several corners in one session every model takes the slow corner's
@@ -412,9 +429,9 @@ the register nearest the mean clock arrival there.
 
 Setup and hold agree to the printed digits, because the same timer reads the same
 parasitics on both sides. The models lump each output net's wire with the external load,
-which put their clock-to-output up to 2.43 ps early at 10 fF on final-1. The tolerance of
+which put their clock-to-output up to 2.75 ps early at 10 fF on final-3. The tolerance of
 10 ps keeps clear of that, and a load left in the constraints, a driving cell at the
-clock pins or a second corner in the session all exceed it. On final-1 the check
+clock pins or a second corner in the session all exceed it. On final-3 the check
 compared 204 ports across the netlist, the abstract and the three models, found 27
 supply straps of each net on TopMetal1 and every signal pin on its planned edge (67 west,
 35 east, 102 south), matched each model's latest clock tree path to the block to the
@@ -425,22 +442,25 @@ figures:
 Corner     Figure                  Ports    Largest difference, model
                                             minus block (ps)
 =========  ======================  =======  ===============================
-slow       setup, hold             113      +0.01 (setup, ``reg_addr[2]``)
-slow       latest clock to output  55       -2.36 (``reg_rdata[4]``)
-slow       earliest                55       -2.06 (``reg_rdata[4]``)
-typical    setup, hold             113      +0.01 (setup, ``reg_addr[10]``)
-typical    latest clock to output  55       -2.40 (``reg_rdata[4]``)
-typical    earliest                55       -2.06 (``reg_rdata[15]``)
-fast       setup, hold             113      -0.01 (setup, ``reg_wdata[0]``)
-fast       latest clock to output  55       -2.43 (``reg_rdata[4]``)
-fast       earliest                55       -2.08 (``reg_err``)
+slow       setup                   113      +0.01 (``s_axis_tdata[48]``)
+slow       hold                    113      -0.01 (``s_axis_tdata[58]``)
+slow       latest clock to output  55       -2.75 (``reg_rdata[4]``)
+slow       earliest                55       -2.37 (``reg_rdata[4]``)
+typical    setup                   113      +0.01 (``s_axis_tdata[7]``)
+typical    hold                    113      +0.00 (``m_axis_tready``)
+typical    latest clock to output  55       -2.45 (``reg_rdata[4]``)
+typical    earliest                55       -2.08 (``reg_rdata[4]``)
+fast       setup                   113      +0.01 (``s_axis_tdata[24]``)
+fast       hold                    113      -0.01 (``s_axis_tdata[8]``)
+fast       latest clock to output  55       -2.52 (``reg_rdata[4]``)
+fast       earliest                55       -2.10 (``reg_err``)
 =========  ======================  =======  ===============================
 
 ``make views-selftest`` feeds the check a copy with ``reg_we`` taken out of the netlist,
 ``s_axis_tvalid`` moved to the east edge, the typical model missing, and at the fast
 corner the clock-to-output of ``m_axis_tvalid`` made 50 ps late and the hold time of
 ``s_axis_tlast`` 20 ps short, and passes only when the check reports each of them. It
-passed on the views of final-1 and on those of run final-2.
+passed on the views of final-1, final-2 and final-3.
 
 The views do not cover the shift mode, which has no timing model. The models list
 ``VDD`` and ``VSS`` as inputs without arcs. The abstract has not been placed in a chip

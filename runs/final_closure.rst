@@ -120,7 +120,7 @@ sign-off 45, DRC being the longest check)::
     PASS  mutants      2 of 2 items passed
     SIGNOFF PASS basecaller: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Its figures are in ``runs/signoff.csv``.
+Its figures were committed in ``runs/signoff.csv`` at d9b876f, and final-3's replaced them.
 
 =====================================  ===================================================
 Figure                                 Run final-2 (sign-off)
@@ -203,5 +203,63 @@ A run of the same commit with ``STAGE_SETUP_MARGIN = A1 0.4 A3 0.5`` (flow varia
     [INFO FLW-0951] stage A3: 2144 end registers repaired with 0.65 ns of setup uncertainty
 
 At global route, on placement-estimated wires, A1 read 7.059 ns against final-1's
-7.260 ns, and every other stage was within 1 ps of final-1's. Its routed database was
-not measured when this record was written.
+7.260 ns, and every other stage was within 1 ps of final-1's. Routed, on its own
+extraction at the corner factors, A1 read 7.289 ns and every stage lay inside the window
+(ratio 1.274), with setup at +0.35 ns, hold at +0.07 ns and no slew, capacitance or
+fanout miss::
+
+    E1       5.721   E2       5.982   E3       6.285
+    A1       7.289   A2       6.779   A3       6.558
+    ratio 1.274 (A1 7.289 ns over E1 5.721 ns), limit 1.40
+
+Hold buffers were 2,025 (1,623 after the tree, 402 at global route), detailed routing
+took 47 minutes on 6 threads, and the routed database needed no ECO.
+
+Run final-3
+-----------
+
+Commit a5fbcd5 sets that margin in the flow (``STAGE_SETUP_MARGIN = A1 0.4 A3 0.5``).
+Its stages up to routing have the inputs with which run try-a1 was built, so try-a1's
+database to routing became the base variant of the same checkout, now at a5fbcd5, and
+``make signoff SIGNOFF_ARGS=--record`` kept it by its stamps and ran the ECO stage, the
+finish, the project's own checks, the views and sign-off. Note that try-a1 ran on 6
+threads and the other runs on 8. The stamps do not hold the thread count, and a clean
+rebuild on 8 threads was not run, so its database may differ from this one in detail.
+
+It ended in SIGNOFF PASS::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed, 3169 s
+    SIGNOFF PASS basecaller: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  ===================================================
+Figure                                 Run final-3 (sign-off)
+=====================================  ===================================================
+Setup WNS, func (ns)                   +0.352 slow, +1.766 typical, +2.095 fast
+Setup WNS, shift (ns)                  +6.472 slow
+Hold WNS, func (ns)                    +0.074 fast, +0.148 typical, +0.210 slow
+Hold at the macro pins (ns)            +0.11 fast, +0.21 slow (``well_buffer[2]``, own STA)
+Hold buffers                           2,025 (1,623 after the tree, 402 at global route)
+Cells                                  47,680 after synthesis (38,074 logic), 50,355 placed
+Cell area                              890,402 um2, 61.5% of the core
+Wire length                            2.85 m, Metal2 to Metal5 only
+Router and DRC violations              0 and 0
+IR drop                                1.50 mV (0.125%) against 3% per rail
+Power, workload at typical             39.36 mW, 20.04 mW of it in the clock tree
+Clock latency, skew, pin slew          2.683 ns (slow), 0.493 ns, 121.1 ps (typical)
+Port registers from the mean arrival   179 ps
+Mutants caught                         26 of 30, 16 of 20 in control logic
+Coverage                               99.2% of lines, 98.8% of branches
+Stage table                            ratio 1.274, every stage in 5.3 to 7.4 ns (A1 7.289)
+=====================================  ===================================================
+
+The ECO stage found nothing to repair and kept the routed database. The project's own
+checks passed as in final-2: the floorplan and scan check, the stage table, the register
+fanout report with the clone state, the scan shift simulation, the four-state reset check
+and the views with their self-test. ``runs/signoff.csv`` now holds final-3's figures.
+
+The layout of the signed-off database (run final-3), drawn by ``flow/image.py``:
+
+.. image:: final_closure.png
+   :width: 640

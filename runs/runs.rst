@@ -101,12 +101,22 @@ standard-cell area without macros.
      - 890,326
      - ``final_closure.rst``, ``signoff.csv``
    * - try-a1
-     - 3e57880 with an A1 stage margin of 0.4 ns
-     - global route
-     - +0.10
+     - 3e57880 with an A1 stage margin of 0.4 ns (6 threads)
+     - routed
+     - +0.35 (flow's extraction)
      - 0
-     - +0.10
+     - +0.07 (flow's extraction)
      - 0
-     - not run
+     - 0 (router)
      - not measured
      - ``final_closure.rst``
+   * - final-3
+     - a5fbcd5 (database to routing of try-a1)
+     - ECO (nothing to repair), GDS, recorded sign-off
+     - +0.352 (sign-off)
+     - 0
+     - +0.074 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off)
+     - 890,402
+     - ``final_closure.rst``, ``signoff.csv``

@@ -8,19 +8,19 @@ on its own clock. It is hardened flat on IHP SG13G2 at 118 MHz (8.47 ns) with ei
 macros and about 49,000 standard cells in a 2060.80 x 1288.00 um outline. The block is
 flat and has one level.
 
-![Routed design, run final-2](runs/final_closure.png)
+![Routed design, run final-3](runs/final_closure.png)
 
 ## Status
 
 The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` ended in SIGNOFF PASS
-for `basecaller` at commit d173114 (run final-2), with every check in `func` and `shift`
+for `basecaller` at commit a5fbcd5 (run final-3), with every check in `func` and `shift`
 at the slow, typical and fast corners, and the project's own scripts passed. Its figures
-are in `runs/signoff.csv`, and `runs/final_closure.rst` describes the run. The database
-up to routing was built from an empty build folder in a clean checkout (run final-1,
-commit 3e57880); final-2 took it from the same checkout moved to d173114, whose stages
-up to routing have the same inputs, and ran the ECO stage, the finish, the views and
-sign-off again. One item of the plan stays open (below), and release 1.0 is not
-declared.
+are in `runs/signoff.csv`, `signoff/pending` is empty, and `runs/final_closure.rst`
+describes the run. Its database up to routing was built by run try-a1 with the same
+stage inputs on 6 threads, and kept by the content stamps; a clean rebuild on 8 threads
+has not been run. Run final-2 (commit d173114) had already ended in SIGNOFF PASS with A1
+outside the plan's stage window. Release 1.0 is not declared, since
+`signoff run --release` has not been run.
 
 The RTL is frozen at commit c7cd027. Since then it has changed only in commit 65d053d:
 assertions that wait for the first reset and a check that stops elaboration at an
@@ -30,28 +30,28 @@ limits.
 
 ## Results against the targets
 
-Every figure comes from run final-2 (commit d173114) unless the row says otherwise.
+Every figure comes from run final-3 (commit a5fbcd5) unless the row says otherwise.
 
 | Target (the specification's) | Measured | Source |
 | --- | --- | --- |
-| core_clk 8.47 ns, setup at every corner, 5% OCV, 250 ps uncertainty | +0.059 ns (slow), +1.776 (typical), +2.102 (fast); shift +6.474 | sign-off |
-| Hold at every corner, 50 ps uncertainty | +0.077 ns (fast), +0.140 (typical), +0.201 (slow); macro pins +0.10 (fast), +0.20 (slow) | sign-off; macro pins by own STA on sign-off's SPEF |
+| core_clk 8.47 ns, setup at every corner, 5% OCV, 250 ps uncertainty | +0.352 ns (slow), +1.766 (typical), +2.095 (fast); shift +6.472 | sign-off |
+| Hold at every corner, 50 ps uncertainty | +0.074 ns (fast), +0.148 (typical), +0.210 (slow); macro pins +0.11 (fast), +0.21 (slow) | sign-off; macro pins by own STA on sign-off's SPEF |
 | Throughput, decisions per 1000 cycles (min 125) | 125.1; mixed well lengths 107.1 | testbench `workload`, `mixed_lengths` |
 | Outline 1.6:1 at 53% starting utilization | 2060.80 x 1288.00 um die (2,654,310 um2, goal 2,654,311), 53.17% at the floorplan | sign-off, floorplan check |
-| Stage balance, longest within 1.4 x shortest | 1.316 (A1 7.523 ns, E1 5.719 ns); A1 outside the plan's 5.3 to 7.4 ns window | stage table |
+| Stage balance, longest within 1.4 x shortest | 1.274 (A1 7.289 ns, E1 5.721 ns); every stage in the plan's 5.3 to 7.4 ns window | stage table |
 | No steering register over 24 loads | 24 at most over 6,188 registers; 104 cloned registers with every copy in the final netlist | fanout report |
-| Registers on port paths within 500 ps of the mean | 176 ps (`core_clk`), 44 ps (`cfg_clk`) | sign-off |
-| Clock-pin slew at typical within 150 ps | 122.2 ps | sign-off |
-| Cells (planned 66,000; 1.5 x at most) | 47,680 after synthesis (38,074 logic cells), 50,341 placed | sign-off |
+| Registers on port paths within 500 ps of the mean | 179 ps (`core_clk`) | sign-off |
+| Clock-pin slew at typical within 150 ps | 121.1 ps | sign-off |
+| Cells (planned 66,000; 1.5 x at most) | 47,680 after synthesis (38,074 logic cells), 50,355 placed | sign-off |
 | Slew, capacitance, fanout | 0 / 0 / 0 | sign-off |
 | Routing on Metal2 to Metal5, DRC, LVS, antennas | 0 router and 0 DRC violations, LVS clean, 0 antenna violations | sign-off |
 | Static IR drop 3% per rail | 0.125% (1.50 mV) on VDD | sign-off |
-| Power (workload run, typical corner) | 39.35 mW, 20.04 mW of it in the clock tree | sign-off |
+| Power (workload run, typical corner) | 39.36 mW, 20.04 mW of it in the clock tree | sign-off |
 | Equivalence, crossings, gate-level runs | passed; gate-level runs 20 of 20 | sign-off |
 | Mutants caught, all modules (bar 26 of 30) | 26 of 30 | sign-off |
 | Mutants caught, control logic (bar 14 of 20) | 16 of 20 | sign-off |
 | Line and branch coverage (90%) | 99.2% of lines, 98.8% of branches | sign-off |
-| Hand-off views against the routed block | within 2.4 ps at every corner (tolerance 10 ps) | views check |
+| Hand-off views against the routed block | within 2.8 ps at every corner (tolerance 10 ps) | views check |
 
 Sign-off's DRC note says that density was not checked, and LVS and DRC treat the SRAMs
 as black boxes.
@@ -62,18 +62,12 @@ Closed: the specification and interface, the reference model, the RTL with `ACS_
 = 4, the testbench with its mutant and coverage bars, the constraints of both modes, scan
 stitching into eight chains with a shift simulation of the final netlist, the clock
 trees with the early memory branch, routing to GDS, an ECO stage that repairs the routed
-database in place, sign-off of the full design, the hand-off views with their check, the
-per-stage delay table and the clone record (`doc/integration.rst`).
+database in place, sign-off of the full design with every stage in the plan's window,
+the hand-off views with their check, the per-stage delay table and the clone record
+(`doc/integration.rst`).
 
-Open, with its row in `signoff/pending`:
-
-- the plan's stage window (`stage_window`): A1 is 7.523 ns against 7.4 ns. Its worst
-  path has an `sg13g2_a221oi_1`, the library's only a221oi, driving 65 fF in 1.25 ns
-  after routing. Run route-2 had A1 at 7.180 ns before its old ECO stage and 7.535 ns
-  after it; final-2 has 7.523 ns. A third attempt with an A1 stage margin of 0.4 ns
-  (run try-a1) read 7.059 ns at global route against 7.260 ns, and was not taken to
-  sign-off;
-- release 1.0 (`signoff run --release`) waits for the item above.
+Open: release 1.0, for which `signoff run signoff/basecaller.toml --release` must pass on
+a database rebuilt from a clean checkout; the rebuild on 8 threads has not been run.
 
 Weaknesses found and not yet answered:
 
