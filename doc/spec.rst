@@ -5,7 +5,7 @@ The ``basecaller`` block decodes wells of flow signals into homopolymer calls wi
 32-state Viterbi decoder and a per-flow quality. It is hardened flat on IHP SG13G2 at
 118 MHz (``core_clk``, 8.47 ns) with a 50 MHz register port (``cfg_clk``), and the chip
 places it four times. It contains eight SRAM macros and about 33,000 standard cells
-(47,680 after synthesis and 50,341 placed in run final-2, of which 38,074 are logic
+(47,680 after synthesis and 50,355 placed in run final-3, of which 38,074 are logic
 cells). The ports, the register map and the behaviour seen at them are given
 in the Aberlour-BC interface specification. This document gives the decoding rules, the
 units, the pipeline, the memories, the well life cycle, and the physical plan.
