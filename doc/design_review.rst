@@ -39,8 +39,8 @@ testbench run (``+test=...``), the check or the run record that covers it.
      - serious
      - 5.3 to 7.4 ns of derated delay with clock-to-output, repair at the sign-off
        derates.
-     - stage delay table, A1 and A3 repaired with their own margins (run final-3: ratio
-       1.274, every stage inside the window, A1 at 7.289 ns)
+     - stage delay table, A1 and A3 repaired with their own margins (runs final-3 and
+       final-4: ratio 1.274, every stage inside the window, A1 at 7.289 ns)
    * - R23
      - Trial syntheses project 40,000 to 50,000 cells against 33,000.
      - serious
@@ -51,14 +51,16 @@ testbench run (``+test=...``), the check or the run record that covers it.
      - SRAM input hold of up to 1.05 ns would need about 734 hold buffers.
      - moderate
      - All macros clocked at least 0.8 ns early on their own branch.
-     - hold slack at the macro pins at every corner and the hold buffers (run final-3,
-       ``runs/final_closure.rst``: +0.11 ns fast, +0.21 ns slow, 2,025 hold buffers)
+     - hold slack at the macro pins at every corner and the hold buffers (run final-3 by the
+       project's STA, ``runs/final_closure.rst``: +0.11 ns fast, +0.21 ns slow, 2,025 hold
+       buffers; final-4 inserted the same 2,025 and its sign-off read the same +0.210 ns at
+       ``A_DIN[9]`` at the slow corner)
    * - R5
      - Flat synthesis merges cloned registers back into one of 512 loads.
      - moderate
      - Clones carry ``keep`` and are chosen from placed timing.
      - register fanout report on the placed and the routed netlist, clone record with
-       each copy's state in the final netlist (run final-3)
+       each copy's state in the final netlist (runs final-3 and final-4)
    * - R6
      - A fixed slot per buffer idles a slot with wells of 512 and 4 flows.
      - moderate

@@ -5,22 +5,15 @@ The ``basecaller`` macro is a flat hard block with eight SRAMs, placed four time
 chip. This document gives what the chip needs to place, connect, time and power it. The
 ports and their behaviour are in the interface specification.
 
-The signed-off database is that of run final-3 at commit a5fbcd5
-(``runs/final_closure.rst``), and a figure that names no other source was measured on
-it. Its stages up to routing were built by run try-a1 from the same inputs on 6 threads
-and kept by their stamps, and ``make signoff`` ran the ECO stage, the finish, the
-project's checks, the views and sign-off on them. The stamps do not hold the thread
-count, and a clean rebuild on 8 threads has not been run, so a clean checkout of a5fbcd5
-may rebuild a database that differs from it in detail.
-
-Run final-3 placed and routed the block afresh. The sign-off figures below are still
-those of run final-2 (commit d173114), because sign-off of final-3 had not finished when
-they were written. They are the static drop, the power, the mean clock arrival that the
-constraints measure, the distance of the port registers from that mean and the slowest
-clock-pin transition. The port figures of the timing models are also final-2's. Run
-final-1 wrote the same views as final-2 from the same routed design, and some of these
-figures were read on final-1. The views listed under Views are written by ``make views``
-and by ``make signoff``.
+The signed-off database is that of run final-4 at commit b73caf3
+(``runs/final_closure.rst``), built by ``make signoff`` from an empty build folder in a
+clean checkout, and release 1.0 was signed off on it. Its sign-off figures equal those
+of run final-3 (commit a5fbcd5, the same flow inputs). A figure that names final-3 was
+read on final-3's database. On final-4, ``make signoff`` ran the stage table, the
+fanout report, the scan simulation and the views check again, and each passed, the
+stage table with the same ratio. Some figures of the timing models and the
+keep-outs were read on runs final-1 and final-2 from the same floorplan and say so. The
+views listed under Views are written by ``make views`` and by ``make signoff``.
 
 Outline and pins
 ----------------
@@ -113,7 +106,7 @@ final-3 lie on exactly the straps that file was written from. A chip grid with a
 pitch must be analysed again.
 
 The specification allows 3% static drop per rail. The figures below are from run
-final-2. Its ``ir`` check fed the grid at exactly those 189 and 162 points, with ideal
+final-4. Its ``ir`` check fed the grid at exactly those 189 and 162 points, with ideal
 supplies there, and took the power of each cell from the workload run at the typical
 corner (1.2 V).
 
@@ -125,7 +118,7 @@ VDD    1.50 mV, 0.125%  36 mV, 3%            (1060.08, 634.53), at a ``core_clk`
 VSS    1.06 mV, 0.088%  36 mV, 3%            (1058.85, 639.03)
 =====  ===============  ===================  ========================================
 
-The ``power`` check of run final-2 gave the power of one instance in the workload run of
+The ``power`` check of run final-4 gave the power of one instance in the workload run of
 the testbench (541.5 us at 8.47 ns, mode ``func``, typical corner, activity from a run
 without cell delays, so glitch power is left out).
 
@@ -177,17 +170,17 @@ the ``sg13g2_buf_4`` driver at the clock pins and midway between the derated ear
 late arrivals. As the functional constraints measure it on the final database of
 final-1 with the SPEF view of each corner, that mean is 2.682 ns for ``core_clk`` and
 0.992 ns for ``cfg_clk`` at the slow corner, 1.711 and 0.632 ns at the typical corner,
-and 1.175 and 0.424 ns at the fast corner, and sign-off of run final-2 measured the same.
-These means and the figures in the next paragraph have not yet been taken on final-3.
+and 1.175 and 0.424 ns at the fast corner, and sign-off of run final-4 measured 2.683 and 0.991 ns at the slow corner and the
+same figures as final-1 at the other two.
 The chip's clock tree must deliver its own launch and capture edges with that latency in
 mind.
 
 Registers on port paths must stay within 500 ps of that mean. Sign-off's ``clocks`` check
-of run final-2 found the farthest of the 143 ``core_clk`` port registers
-(``well_buffers.well_buffer[3].sram.read_data[11]``) 0.176 ns from the mean at the slow
+of run final-4 found the farthest of the 143 ``core_clk`` port registers
+(``well_buffers.well_buffer[3].sram.read_data[11]``) 0.179 ns from the mean at the slow
 corner, 0.112 ns at the typical corner and 0.080 ns at the fast corner. The farthest of
 the 84 ``cfg_clk`` port registers (``reg_port_cfg.reg_rdata[4]``) lay 0.044, 0.030 and
-0.019 ns from it. The slowest clock-pin transition at the typical corner was 122.2 ps,
+0.019 ns from it. The slowest clock-pin transition at the typical corner was 121.1 ps,
 against sign-off's bar of 150 ps.
 
 Both resets are active low and asserted asynchronously. ``core_rst_n`` is released

@@ -263,3 +263,50 @@ The layout of the signed-off database (run final-3), drawn by ``flow/image.py``:
 
 .. image:: final_closure.png
    :width: 640
+
+Clean rebuild and release run (runs final-4, final-4b and release-1)
+--------------------------------------------------------------------
+
+Run final-4 rebuilt the design from an empty build folder in a clean checkout of commit
+b73caf3 with ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``, from synthesis through
+placement, scan stitching, the clock trees, routing, the ECO stage, the GDS, the views and
+the project's checks to sign-off. Run final-4b did the same in a second clean checkout
+with ``NUM_CORES=6``, the thread count of run try-a1. The flow inputs of b73caf3 are
+those of a5fbcd5, since the later commits change only documents.
+
+Both runs ended in SIGNOFF PASS with 29 checks passed, and their lines of sign-off
+figures are equal character for character. Those figures equal final-3's, so the table
+above holds for final-4 too, and ``runs/signoff.csv`` was rewritten unchanged. The LEF
+abstracts of the two runs are equal byte for byte. The GDS files differ in their bytes,
+which was not looked into further (the GDS header holds a date).
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 1623 hold buffers.
+   [INFO RSZ-0032] Inserted 379 hold buffers.
+   [INFO RSZ-0032] Inserted 23 hold buffers.
+   floorplan check: passed
+   ratio 1.274 (A1 7.289 ns over E1 5.721 ns), limit 1.40
+   fanout: PASS
+   scan_sim: PASS, 8 chains shifted 999 cycles
+   xcheck: PASS, no control output unknown in 500 core_clk cycles after reset, STATUS read 00000001
+   views check: passed, tolerance 10 ps
+   SIGNOFF PASS basecaller: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Run release-1 was ``signoff run signoff/basecaller.toml --release`` on the database of
+final-4, in the same checkout. It passed 30 checks, its ``record`` check among them
+(17 figures within 2% of ``runs/signoff.csv``), with nothing pending.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 592 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  mutants      2 of 2 items passed, 715 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS basecaller: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release run's DRC ran 590 of the deck's rules and left out the kit's extra rules.
+The DRC of final-4 ran all 862 rules and found nothing. Density was checked by neither.
+The installed ``signoff`` is version 1.6d. Its mutant draw differs from the one that
+runs final-1 to final-3 read (``runs/mutants.rst``).

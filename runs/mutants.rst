@@ -175,3 +175,28 @@ Caught, control logic (bar 14)   16 of 20   16 of 20
 
 The four survivors in control logic (94, 99, 100 and 110, in the traceback engine of ring 1
 and the load of emission table 1) were not examined here.
+
+Runs of signoff 1.6d (final-4 and release-1, commit b73caf3)
+------------------------------------------------------------
+
+The installed ``signoff`` 1.6d draws and sorts the mutants differently. On the RTL and
+bench of commit b73caf3 it caught 27 of 30 over all modules (5 more proved equivalent,
+2 set aside) and 16 of 20 in control logic (3 more proved equivalent, 2 set aside), in
+both runs.
+
+=========  ============================================================================
+Survivor   Change
+=========  ============================================================================
+12         ``slot_busy[0]`` stuck at 0 in ``|slot_busy`` of ``config_regs.decoder_busy``,
+           the survivor 12 of the table above
+16         ``read_pending`` of emission table 0's SRAM wrapper never reset
+36         bit 5 of the constant ``8'hff`` inverted in the first-bits select of
+           ``metric_store`` ``read_metrics``
+94         ``phase`` of traceback engine 1 never reset
+100        ``issue_valid`` stuck at 1 in the load of emission table 1
+110        ``call_valid`` stuck at 1 in ``call_valid && !call_ready`` of traceback engine 1
+114        ``core_reset_n & (armed | ~acknowledge_sync)`` inverted in ``reg_port_cfg``
+           ``armed``
+=========  ============================================================================
+
+Survivors 36, 94, 100, 110 and 114 have not yet been examined, and none has a new test.

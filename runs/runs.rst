@@ -120,3 +120,33 @@ standard-cell area without macros.
      - 0 (sign-off)
      - 890,402
      - ``final_closure.rst``, ``signoff.csv``
+   * - final-4
+     - b73caf3, empty build folder, 8 threads
+     - ECO (nothing to repair), GDS, recorded sign-off
+     - +0.352 (sign-off)
+     - 0
+     - +0.074 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off)
+     - 890,402
+     - ``final_closure.rst``, ``signoff.csv``
+   * - final-4b
+     - b73caf3, empty build folder, 6 threads
+     - ECO (nothing to repair), GDS, recorded sign-off
+     - +0.352 (sign-off)
+     - 0
+     - +0.074 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off)
+     - 890,402
+     - ``final_closure.rst``
+   * - release-1
+     - b73caf3, database of final-4
+     - ``signoff run --release``
+     - +0.352 (sign-off)
+     - 0
+     - +0.074 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off)
+     - 890,402
+     - ``final_closure.rst``, ``doc/release.rst``

@@ -1,0 +1,36 @@
+Release 1.0
+===========
+
+Release 1.0 of ``basecaller`` is commit b73caf3. It contains the RTL with four
+add-compare-select lanes, the testbench and reference model, the constraints of the
+modes ``func`` and ``shift``, the flow that builds the routed block from a clean
+checkout, and the scripts that write and check the hand-off views described in the
+integration notes. The views themselves are built by ``make views`` and are not part of
+the repository.
+
+The release was signed off on the database of run final-4, which ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record`` built from an empty build folder at b73caf3. That
+run ended in SIGNOFF PASS with the project's own checks passing, and
+``signoff run signoff/basecaller.toml --release`` on the same database (run release-1)
+ended in SIGNOFF PASS with nothing pending. ``runs/final_closure.rst`` records both.
+
+=====================================  ==================================================
+Figure (run final-4)                   Value
+=====================================  ==================================================
+Clock                                  ``core_clk`` 8.47 ns (118 MHz), ``cfg_clk`` 20 ns
+Setup slack, ``func``                  +0.352 ns slow, +1.766 typical, +2.095 fast
+Hold slack, ``func``                   +0.074 ns fast, +0.148 typical, +0.210 slow
+Throughput                             125.1 decisions per 1000 cycles
+Outline                                2060.80 x 1288.00 um
+Cells                                  47,680 after synthesis, 50,355 placed
+Static drop                            0.125% on VDD, 0.088% on VSS (3% allowed)
+Power, workload at typical             39.36 mW
+DRC, LVS, antennas                     clean
+=====================================  ==================================================
+
+Nothing is open against the specification's limits. The release run's DRC ran 590 of
+the deck's rules and left out the kit's extra rules, which the DRC of final-4 ran (862
+rules, no marker). Neither checked density, and both treat the SRAMs as black boxes.
+The weaknesses listed in the README remain. Survivors of the mutant draw that have not
+been examined are among them, and the testbench does not yet start from random initial
+values.

@@ -8,19 +8,19 @@ on its own clock. It is hardened flat on IHP SG13G2 at 118 MHz (8.47 ns) with ei
 macros and about 49,000 standard cells in a 2060.80 x 1288.00 um outline. The block is
 flat and has one level.
 
-![Routed design, run final-3](runs/final_closure.png)
+![Routed design, run final-4](runs/final_closure.png)
 
 ## Status
 
-The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` ended in SIGNOFF PASS
-for `basecaller` at commit a5fbcd5 (run final-3), with every check in `func` and `shift`
-at the slow, typical and fast corners, and the project's own scripts passed. Its figures
-are in `runs/signoff.csv`, `signoff/pending` is empty, and `runs/final_closure.rst`
-describes the run. Its database up to routing was built by run try-a1 with the same
-stage inputs on 6 threads, and kept by the content stamps; a clean rebuild on 8 threads
-has not been run. Run final-2 (commit d173114) had already ended in SIGNOFF PASS with A1
-outside the plan's stage window. Release 1.0 is not declared, since
-`signoff run --release` has not been run.
+The design is **signed off**, and **release 1.0 is commit b73caf3**. At that commit,
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout with an empty
+build folder (run final-4) ended in SIGNOFF PASS for `basecaller` with every check in
+`func` and `shift` at the slow, typical and fast corners, and the project's own scripts
+passed. `signoff run signoff/basecaller.toml --release` on that database (run release-1)
+then ended in SIGNOFF PASS with nothing pending. A second clean rebuild on 6 threads
+(run final-4b) gave the same sign-off figures. `signoff/pending` is empty,
+`runs/signoff.csv` holds the figures, `runs/final_closure.rst` describes the runs and
+`doc/release.rst` the release.
 
 The RTL is frozen at commit c7cd027. Since then it has changed only in commit 65d053d:
 assertions that wait for the first reset and a check that stops elaboration at an
@@ -30,12 +30,13 @@ limits.
 
 ## Results against the targets
 
-Every figure comes from run final-3 (commit a5fbcd5) unless the row says otherwise.
+Every figure comes from run final-4 (commit b73caf3) unless the row says otherwise. Run
+final-3 (commit a5fbcd5, the same flow inputs) gave the same sign-off figures.
 
 | Target (the specification's) | Measured | Source |
 | --- | --- | --- |
 | core_clk 8.47 ns, setup at every corner, 5% OCV, 250 ps uncertainty | +0.352 ns (slow), +1.766 (typical), +2.095 (fast); shift +6.472 | sign-off |
-| Hold at every corner, 50 ps uncertainty | +0.074 ns (fast), +0.148 (typical), +0.210 (slow); macro pins +0.11 (fast), +0.21 (slow) | sign-off; macro pins by own STA on sign-off's SPEF |
+| Hold at every corner, 50 ps uncertainty | +0.074 ns (fast), +0.148 (typical), +0.210 (slow); macro pins +0.11 (fast), +0.21 (slow) | sign-off; macro pins by own STA on sign-off's SPEF of run final-3 |
 | Throughput, decisions per 1000 cycles (min 125) | 125.1; mixed well lengths 107.1 | testbench `workload`, `mixed_lengths` |
 | Outline 1.6:1 at 53% starting utilization | 2060.80 x 1288.00 um die (2,654,310 um2, goal 2,654,311), 53.17% at the floorplan | sign-off, floorplan check |
 | Stage balance, longest within 1.4 x shortest | 1.274 (A1 7.289 ns, E1 5.721 ns); every stage in the plan's 5.3 to 7.4 ns window | stage table |
@@ -48,13 +49,14 @@ Every figure comes from run final-3 (commit a5fbcd5) unless the row says otherwi
 | Static IR drop 3% per rail | 0.125% (1.50 mV) on VDD | sign-off |
 | Power (workload run, typical corner) | 39.36 mW, 20.04 mW of it in the clock tree | sign-off |
 | Equivalence, crossings, gate-level runs | passed; gate-level runs 20 of 20 | sign-off |
-| Mutants caught, all modules (bar 26 of 30) | 26 of 30 | sign-off |
-| Mutants caught, control logic (bar 14 of 20) | 16 of 20 | sign-off |
+| Mutants caught, all modules (bar 26 of 30) | 27 of 30 (5 proved equivalent, 2 set aside) | sign-off 1.6d |
+| Mutants caught, control logic (bar 14 of 20) | 16 of 20 (3 proved equivalent, 2 set aside) | sign-off 1.6d |
 | Line and branch coverage (90%) | 99.2% of lines, 98.8% of branches | sign-off |
-| Hand-off views against the routed block | within 2.8 ps at every corner (tolerance 10 ps) | views check |
+| Hand-off views against the routed block | within 2.8 ps at every corner on final-3; passed on final-4 (tolerance 10 ps) | views check |
 
 Sign-off's DRC note says that density was not checked, and LVS and DRC treat the SRAMs
-as black boxes.
+as black boxes. The DRC of final-4 ran all 862 rules of the deck. The release run ran 590
+and left out the kit's extra rules, as the tool does for a release of over 10,000 cells.
 
 ## Closed and open
 
@@ -66,8 +68,10 @@ database in place, sign-off of the full design with every stage in the plan's wi
 the hand-off views with their check, the per-stage delay table and the clone record
 (`doc/integration.rst`).
 
-Open: release 1.0, for which `signoff run signoff/basecaller.toml --release` must pass on
-a database rebuilt from a clean checkout; the rebuild on 8 threads has not been run.
+Closed as well: the clean rebuild and recorded sign-off at one commit (run final-4) and
+release 1.0 (run release-1).
+
+Open: nothing against the specification's limits.
 
 Weaknesses found and not yet answered:
 
@@ -77,8 +81,9 @@ Weaknesses found and not yet answered:
   resets low from time 0, so Verilator applies no asynchronous reset until the
   synchronizers see an edge; `well_buffers` and `metric_store` now wait for the first
   reset;
-- mutants 12, 16, 26 and 31 survive, and no port can show them (`runs/mutants.rst`);
-  control survivors 94, 99, 100 and 110 were not examined;
+- the draw of signoff 1.6d leaves survivors 12, 16 and 36 over all modules and 94, 100,
+  110 and 114 in control logic (`runs/mutants.rst`); 12 and 16 have no port that shows
+  them, and the other five have not been examined and have no new test;
 - before routing the flow's estimate of long nets came out at least 30% under their
   routed load (`A_DOUT[60]` in route-2, two repair buffers in final-1), which the ECO
   stage then repaired;
@@ -120,5 +125,5 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `flow/` | flow settings, one Tcl file per stage, the corner parasitics and the ECO stage |
 | `scripts/` | the floorplan and scan check, the stage table, the fanout report |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | the specification, the interface, the integration notes and the design review |
+| `doc/` | the specification, the interface, the integration notes, the design review and the release notes |
 | `runs/` | the run table and a record of each run |
