@@ -104,7 +104,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command (about 21 minutes on 8 threads; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, `signoff` function checks with mutants and coverage, and beside them the flow through placement with its checks, the early sign-off run, the fanout report and the stage table |
+| `make ci` | the test command (9 minutes from a clean clone with an empty HOME on 15 cores; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, `signoff` function checks with mutants and coverage, and beside them the flow through placement with its checks, the early sign-off run, the fanout report and the stage table |
 | `make place` | synthesis, floorplan and placement (each stage reruns only when the content of its inputs changes) |
 | `make finish` | scan stitching, clock trees, routing, fill, the ECO stage on the routed database and the GDS |
 | `make views` | the hand-off views of the final database (GDS, LEF abstract, netlist, SPEF and Liberty at each corner, SDC of both modes) and their check |
