@@ -22,10 +22,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFI
 
 # a stage runs again only when the digest of its input files, its settings and the
 # stamp of the stage before it differs from its own stamp. file dates play no part,
-# so a touched file or a fresh checkout of the same tree reruns nothing
+# and settings are digested with paths relative to the checkout, so a touched file or
+# a checkout of the same tree in another folder reruns nothing
 define run_stage
 	@mkdir -p $(STAMPS)
-	@digest=$$( { cat $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | sha256sum | cut -d' ' -f1 ); \
+	@digest=$$( { cat $(2); echo '$(subst $(CURDIR)/,,$(foreach v,$(3),$(v)=$($(v))))'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$digest" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, $(RESULTS) kept"; \
 	else \
