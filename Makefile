@@ -184,14 +184,15 @@ ci-function:
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest
+	$(MAKE) --no-print-directory flow-power-selftest POWER_STAGE=place
 
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
 # scan chains, clock tree, routing and the final database
 
-CTS_FILES = $(STAMPS)/place $(CONSTRAINTS_SDC) $(addprefix flow/,scan_chains.tcl cts_pre.tcl cts_post.tcl stages.tcl)
-CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING MEMORY_CLOCK_LEAD HOLD_SLACK_MARGIN \
+CTS_FILES = $(STAMPS)/place $(CONSTRAINTS_SDC) $(addprefix flow/,scan_chains.tcl clock_branches.tcl clock_balance.tcl cts_pre.tcl cts_post.tcl stages.tcl)
+CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF CTS_TREE_BUF CTS_SINK_BUF SKIP_CTS_REPAIR_TIMING MEMORY_CLOCK_LEAD HOLD_SLACK_MARGIN \
   STAGE_SETUP_MARGIN FLOW_SETUP_MARGIN
 
 GRT_FILES = $(STAMPS)/cts $(addprefix flow/,global_route_pre.tcl global_route_post.tcl stages.tcl)
@@ -256,3 +257,22 @@ signoff: finish
 	$(MAKE) --no-print-directory views-check views-selftest || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# workload power of the database of one flow stage (place, cts or grt), from the
+# testbench's workload run on its netlist
+POWER_STAGE ?= cts
+POWER_ODB_place = 3_place.odb
+POWER_ODB_cts = 4_cts.odb
+POWER_ODB_grt = 5_1_grt.odb
+POWER_WORK = build/power/$(POWER_STAGE)
+FLOW_POWER = scripts/flow_power $(RESULTS)/$(POWER_ODB_$(POWER_STAGE)) --threads 4
+
+.PHONY: flow-power flow-power-selftest
+flow-power: $(POWER_STAGE)
+	$(FLOW_POWER) --work $(POWER_WORK)
+
+# an activity scope that matches nothing must fail rather than give a power of zero
+flow-power-selftest: flow-power
+	! $(FLOW_POWER) --work $(POWER_WORK)/selftest --saif $(POWER_WORK)/activity.saif \
+	  --scope basecaller_tb/no_such_instance > $(POWER_WORK)/selftest.log 2>&1
+	grep -q 'flow_power: FAIL, 0.0% of pins annotated' $(POWER_WORK)/selftest.log

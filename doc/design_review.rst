@@ -2,7 +2,9 @@ Design review
 =============
 
 The review of the plan raised the findings R1 to R27 below, and a second review added S1
-to S3. Every finding is carried by the specification. The last column names the
+to S3. The clock tree of release 1.1 (the specification, Clocking) was reviewed before it
+was built into the release, and added C1 to C7. Every finding is carried by the
+specification. The last column names the
 testbench run (``+test=...``), the check or the run record that covers it.
 
 .. list-table::
@@ -197,3 +199,59 @@ testbench run (``+test=...``), the check or the run record that covers it.
      - The tables are undefined after a core reset and must be reloaded.
      - ``core_reset`` (core reset during a table write, tables reloaded before traffic
        resumes)
+   * - C1
+     - Loads were cut into groups by count alone, so a leaf of
+       ``traceback.engine[1].unit.advance_gate`` took six registers beside the gate and
+       two 1,100 um away. Its ``sg13g2_buf_16`` spanned 1,624 um, the branch reached its
+       registers at up to 3.10 ns against a mean of 2.70 ns, and 47 clock pins read over
+       150 ps of slew on the placement estimate.
+     - moderate
+     - A set wider than 150 um (leaves) or 600 um (branches) is cut at its widest gap
+       before it is cut by count. The root's load counts the wire from the gate.
+     - clock report of the tree stage, sign-off ``clocks`` (clock slew)
+   * - C2
+     - 65 registers gave leaves of eight and one, so the single register of
+       ``stream_input.capture_gate`` arrived 0.21 ns before its siblings and set the
+       worst port-register offset (-0.237 ns). Within one 140-register gate the
+       arrivals spread over 0.27 ns, which a balance per gate cannot see.
+     - moderate
+     - Groups of equal size (65 registers give nine leaves of seven or eight), and the
+       balance works per branch buffer.
+     - clock report of the tree stage (port registers), sign-off port skew
+   * - C3
+     - The 483 balance buffers sat ahead of the gates and switched in every cycle
+       (1.03 mW), and the memory branch was padded with 44 ``sg13g2_buf_8`` (0.46 mW).
+     - moderate
+     - Balance buffers go between the root buffer and a branch buffer, where they stop
+       with the gate. The memory branch is padded with ``sg13g2_buf_2``.
+     - sign-off power, by part (``scripts/flow_power --signoff-instances``)
+   * - C4
+     - The memory lead counts from the mean of all registers, while hold at a macro
+       input depends on the registers that drive it. ``survivor_ring[1]`` led its
+       earliest input register by 0.72 ns at the slow corner and 0.37 ns at the fast
+       corner, and 166 hold buffers sat on macro inputs.
+     - moderate
+     - None in release 1.1. Hold at the macro pins is met by repair, the buffers draw
+       under 0.02 mW, and a lead per macro changes the scheme that release 1.0 signed
+       off.
+     - sign-off ``slack`` (hold at the macro pins)
+   * - C5
+     - The balance rounded down and read the 85th percentile again in every round, so a
+       branch could stay up to 85 ps early, and with the corrected rounding it chased
+       its own target (995 buffers).
+     - minor
+     - Round to the nearest buffer against the percentile of the first round, and
+       state that window.
+     - the tree stage's FLW-0941 lines
+   * - C6
+     - Every input pin on a gate's output was taken for a flop clock pin, so a gate
+       behind a gate, an inverter or a data pin would have been buried under a leaf,
+       and a gate of over 512 registers would have given its root more than eight loads.
+     - minor
+     - The branch builder stops on any other load and on more than eight branches.
+     - none in this netlist (every load is a ``sg13g2_sdfrbpq_1`` clock pin)
+   * - C7
+     - A flow setting cited a run record by its file name.
+     - minor
+     - The comment names the run.
+     - none

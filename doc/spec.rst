@@ -492,12 +492,39 @@ Clocking
 ~~~~~~~~
 
 ``core_clk`` enters at the south pin, through the gap between ``emission_table[1]`` and
-``survivor_ring[1]``, and its tree has leaves of at most 8 loads (the library's fanout
-limit). The eight macros' clock pins hang on a branch of their own that reaches them
-about 0.8 ns before the registers' mean arrival, because their input hold time is up to
-1.05 ns at the slow corner and their input setup allows the early edge. Registers on
-port paths stay within 500 ps of the mean arrival. ``cfg_clk`` stays in the south
-channel with the ``cfg_clk`` side of the register port.
+``survivor_ring[1]``. Every register is clocked through four stages below the top tree:
+its clock gate, a root buffer beside the gate, a branch buffer of at most eight leaves
+and a leaf buffer of at most eight flops (the library's fanout limit). Registers without
+an enable are taken in groups of up to 64, and each group has a ``sg13g2_buf_2`` in place
+of a gate, so that gated and free registers pass the same number of stages. The branches
+are built from placement by ``flow/clock_branches.tcl``. A set of loads wider than 150 um
+(leaves) or 600 um (branches) is first cut at its widest gap, and any other set is cut at
+right angles to its wider side into groups of equal size, so that no group joins two
+distant clusters or is left with one or two loads. Each buffer is the smallest of
+``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose estimated load stays within 50, 120 or
+250 fF, counting 4 fF a pin and 0.17 fF/um over 1.2 times the half perimeter of its
+loads and its own place. A root buffer is at least a ``sg13g2_buf_4`` and sits beside its
+gate, so that a gate always drives one small load.
+
+The tree builder then joins the gates and stand-ins only (223 on ``core_clk`` and 3 on
+``cfg_clk``), with a ``sg13g2_buf_2`` over each cluster of up to eight within 100 um, an
+H-tree of ``sg13g2_buf_8`` with a buffer at least every 300 um, and a ``sg13g2_buf_16`` at
+the root. It takes a gate for a flop, so a branch that is faster than most (few loads,
+short wires) reaches its registers early. Such a branch gets ``sg13g2_buf_1`` stages
+between its root buffer and its branch buffer (``flow/clock_balance.tcl``), where they
+stop with the gate, until its registers' mean arrival at the slow corner is within half
+a stage of the arrival that 85% of the clock's registers reached before balancing.
+
+The eight macros' clock pins hang on a branch of their own that reaches them about
+0.8 ns before the registers' mean arrival, because their input hold time is up to
+1.05 ns at the slow corner and their input setup allows the early edge. The lead is set
+by that hold time, not by the read path. Release 1.0 kept +0.11 ns of hold at the macro
+pins at the fast corner and +0.21 ns at the slow corner with it, so a shorter lead would
+need hold buffers on the macro inputs. The branch is padded with ``sg13g2_buf_2`` stages
+where a macro would otherwise be clocked more than 50 ps before its lead, and with
+``sg13g2_buf_8`` stages ahead of the register tree where the latest macro would be clocked
+after it. Registers on port paths stay within 500 ps of the mean arrival. ``cfg_clk``
+stays in the south channel with the ``cfg_clk`` side of the register port.
 
 Timing closure
 ~~~~~~~~~~~~~~

@@ -75,8 +75,17 @@ export FLOW_SETUP_MARGIN = 0.1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+# the branches below the gates are built by flow/clock_branches.tcl. the tree builder
+# then joins the gates with a sg13g2_buf_16 root, sg13g2_buf_8 every 300 um and a
+# sg13g2_buf_2 over each cluster of eight gates. with the stock settings, every tree
+# buffer was a sg13g2_buf_16 and the clock network drew 20.1 of 39.2 mW (run power-1.0)
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 300
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_TREE_BUF = sg13g2_buf_8
+export CTS_SINK_BUF = sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export MEMORY_CLOCK_LEAD = 0.8
 # run route-2 repaired hold to 0.1 ns at the tree and at global route and read

@@ -1,12 +1,20 @@
 set ::memory_block [ord::get_db_block]
 set ::memory_dbu [$::memory_block getDbUnitsPerMicron]
 set ::memory_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set ::delay_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set spacing [expr {200 * $::memory_dbu}]
 set lead $::env(MEMORY_CLOCK_LEAD)
 source /opt/signoff/sdc.tcl
 
-proc add_buffer {name x y input_net} {
-  set buffer [odb::dbInst_create $::memory_block $::memory_buffer $name]
+# branch balance
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+proc add_buffer {name x y input_net {master ""}} {
+  if {$master eq ""} {
+    set master $::memory_buffer
+  }
+  set buffer [odb::dbInst_create $::memory_block $master $name]
   set output_net [odb::dbNet_create $::memory_block ${name}_clock]
   $output_net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
@@ -40,10 +48,10 @@ proc buffer_path {prefix input_net points spacing} {
 }
 
 # count buffers in series between a net and some of its loads, placed at a point
-proc insert_delay {prefix net loads count x y} {
+proc insert_delay {prefix net loads count x y {master ""}} {
   set last $net
   for {set index 0} {$index < $count} {incr index} {
-    set last [add_buffer ${prefix}_$index $x $y $last]
+    set last [add_buffer ${prefix}_$index $x $y $last $master]
   }
   foreach iterm $loads {
     $iterm disconnect
@@ -168,7 +176,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
     if {$early > 0.05 && $count > 0} {
       set first [[$::memory_block findInst memory_clock_${label}_0] findITerm A]
       lassign [[$first getInst] getLocation] x y
-      insert_delay memory_clock_${label}_delay_$round [$first getNet] [list $first] $count $x $y
+      insert_delay memory_clock_${label}_delay_$round [$first getNet] [list $first] $count $x $y $::delay_buffer
       dict set delayed $label $count
     }
   }

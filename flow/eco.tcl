@@ -25,9 +25,9 @@ proc extract {name} {
   read_extraction $name
 }
 
-# placement's macro output buffers carry a dont-touch mark, which also keeps
-# global_connect off their supply pins (run final-1: 160 pins on no net). the
-# mark goes before the database is written, and no supply pin may stay open
+# placement's macro output buffers carry a dont-touch mark, which keeps
+# global_connect off their supply pins, so placement joins them before it sets the
+# mark. the mark goes before this stage's repairs, and no supply pin may stay open
 proc connect_supplies {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {

@@ -45,7 +45,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr macro_output_count
   }
 }
+# global_connect leaves dont-touch cells alone, so the new buffers' supply pins are
+# joined before the mark
+global_connect
 foreach cell [get_cells -quiet macro_output*] {
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      utl::error FLW 981 "[get_full_name $cell] has a pin on no net"
+    }
+  }
   set_dont_touch $cell
 }
 utl::info FLW 980 "$macro_output_count macro outputs buffered at the pin, [llength [get_cells -quiet macro_output*]] buffers kept"

@@ -7,9 +7,18 @@ odb = "build/flow/results/ihp-sg13g2/basecaller/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/basecaller/base/6_final.gds"
 
 # ports that the locked budgets leave out: the scan ports in func, where the
-# stitched chains reach flops held off by scan_en (40% of core_clk, as the register
-# port takes of cfg_clk), the clocks, resets and test controls in func, and every
-# port in shift, where the tester takes 40% of the 50 ns period on each side
+# stitched chains reach flops held off by scan_en (40% of the chain's clock, as the
+# register port takes of cfg_clk: chain 7 is on cfg_clk, the others on core_clk),
+# the clocks, resets and test controls in func, and every port in shift, where the
+# tester takes 40% of the 50 ns period on each side
+[[timing.port]]
+name = "scan_*7]"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -31,6 +40,15 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# the power goals of release 1.1, at the workload run and the typical corner
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 10.0
 
 [[mode]]
 name = "func"
