@@ -92,6 +92,10 @@ export MEMORY_CLOCK_LEAD = 0.8
 # 0.021 ns at sign-off's fast corner, on a scan path between two gated clock
 # branches of the metric store
 export HOLD_SLACK_MARGIN = 0.15
+# the routed database is repaired again when its hold slack falls under this floor.
+# the trial of the release 1.1 tree kept +0.10 ns at global route and +0.01 ns once
+# routed, at a macro data input whose register is clocked early
+export ECO_HOLD_FLOOR = 0.03
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl

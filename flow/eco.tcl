@@ -80,7 +80,8 @@ eco_report before
 # a database with nothing to repair goes to the finish stage as it is
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
   [sta::max_fanout_violation_count]}]
-if {$misses == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+set hold_floor $::env(ECO_HOLD_FLOOR)
+if {$misses == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $hold_floor} {
   utl::info FLW 965 "eco: nothing to repair, the routed database is kept"
   connect_supplies
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -187,7 +188,10 @@ if {[sta::worst_slack -max] < 0} {
   repair_timing_helper -setup
   stage_margin_clear
 }
-if {[sta::worst_slack -min] < 0} {
+# the routed database is repaired to the floor only, since each buffer here costs a
+# round of incremental routing
+if {[sta::worst_slack -min] < $hold_floor} {
+  set ::env(HOLD_SLACK_MARGIN) $hold_floor
   repair_timing_helper -hold
 }
 
