@@ -5,13 +5,12 @@ The ``basecaller`` macro is a flat hard block with eight SRAMs, placed four time
 chip. This document gives what the chip needs to place, connect, time and power it. The
 ports and their behaviour are in the interface specification.
 
-The signed-off database is that of run final-4 at commit b73caf3
-(``runs/final_closure.rst``), built by ``make signoff`` from an empty build folder in a
-clean checkout, and release 1.0 was signed off on it. Its sign-off figures equal those
-of run final-3 (commit a5fbcd5, the same flow inputs). A figure that names final-3 was
-read on final-3's database. On final-4, ``make signoff`` ran the stage table, the
-fanout report, the scan simulation and the views check again, and each passed, the
-stage table with the same ratio. Some figures of the timing models and the
+The signed-off database of release 1.1 is that of run final-5 at commit 2999b78
+(``runs/power_1_1.rst``), built by ``make signoff`` from an empty build folder in a clean
+checkout. Its clock tree differs from release 1.0's (run final-4 at commit b73caf3,
+``runs/final_closure.rst``), while the RTL, floorplan, pins and grid are the same. A
+figure that names final-3 or final-4 was read on release 1.0's database and still holds
+where it does not depend on the tree. Some figures of the timing models and the
 keep-outs were read on runs final-1 and final-2 from the same floorplan and say so. The
 views listed under Views are written by ``make views`` and by ``make signoff``.
 
@@ -106,35 +105,36 @@ final-3 lie on exactly the straps that file was written from. A chip grid with a
 pitch must be analysed again.
 
 The specification allows 3% static drop per rail. The figures below are from run
-final-4. Its ``ir`` check fed the grid at exactly those 189 and 162 points, with ideal
+final-5. Its ``ir`` check fed the grid at exactly those 189 and 162 points, with ideal
 supplies there, and took the power of each cell from the workload run at the typical
 corner (1.2 V).
 
 =====  ===============  ===================  ========================================
 Rail   Static drop      Limit                Worst point (um)
 =====  ===============  ===================  ========================================
-VDD    1.50 mV, 0.125%  36 mV, 3%            (1060.08, 634.53), at a ``core_clk``
+VDD    0.78 mV, 0.065%  36 mV, 3%            (1206.68, 506.97), at a memory clock
                                              buffer
-VSS    1.06 mV, 0.088%  36 mV, 3%            (1058.85, 639.03)
+VSS    0.96 mV, 0.080%  36 mV, 3%            (1206.68, 510.00)
 =====  ===============  ===================  ========================================
 
-The ``power`` check of run final-4 gave the power of one instance in the workload run of
+The ``power`` check of run final-5 gave the power of one instance in the workload run of
 the testbench (541.5 us at 8.47 ns, mode ``func``, typical corner, activity from a run
-without cell delays, so glitch power is left out).
+without cell delays, so glitch power is left out). ``scripts/flow_power
+--signoff-instances`` splits it by part, and ``runs/power_1_1.rst`` gives that table.
 
-=================================  ==========
-Part                               Power (mW)
-=================================  ==========
-clock tree                         20.04
-flip-flops                         10.29
-combinational logic                4.67
-SRAM macros                        4.36
-one instance                       39.35
-four instances                     157.4
-=================================  ==========
+=================================  ==========  ============
+Part                               Power (mW)  Release 1.0
+=================================  ==========  ============
+clock network                      6.31        20.04
+flip-flops                         10.18       10.29
+combinational logic                4.59        4.67
+SRAM macros                        4.35        4.36
+one instance                       25.43       39.36
+four instances                     101.7       157.4
+=================================  ==========  ============
 
-Of the 39.35 mW, 29.67 mW is internal, 9.66 mW switching and 0.015 mW leakage, and the
-workload took 21.3 uJ. The drop of the chip's own grid adds to the block's, so the chip
+Of the 25.43 mW, 18.38 mW is internal, 7.04 mW switching and 0.012 mW leakage, and the
+workload took 13.8 uJ. The drop of the chip's own grid adds to the block's, so the chip
 must keep its share of the supply drop to what remains.
 
 Clocks and resets
@@ -147,40 +147,40 @@ the timing models carry. The spread is the skew between the earliest and the lat
 flip-flop. A model's clock tree path runs from the clock pin to the earliest and to the
 latest clock pin inside the block. For ``core_clk`` the earliest pins are the memories',
 which are clocked about 0.8 ns ahead of the flip-flops for their input hold time. The
-figures were printed by ``scripts/check_views.py`` in run final-3, timing the final
-database with the SPEF view of each corner.
+figures were printed by ``scripts/check_views.py`` in run final-5, timing the final
+database with the SPEF view of each corner. Release 1.0's (run final-3) are beside them.
 
-=========  ==========  ====================  ==========  ===============  ==================
-Corner     Clock       Flip-flops            Mean        Spread           Model clock tree
-                       (min to max, ns)      (ns)        (max - min, ns)  path (ns)
-=========  ==========  ====================  ==========  ===============  ==================
-slow       core_clk    2.365 to 2.858        2.583       0.493            1.701 to 2.858
-slow       cfg_clk     0.789 to 0.858        0.814       0.069            0.789 to 0.858
-typical    core_clk    1.519 to 1.829        1.653       0.310            1.066 to 1.829
-typical    cfg_clk     0.507 to 0.558        0.527       0.051            0.507 to 0.558
-fast       core_clk    1.049 to 1.265        1.142       0.216            0.723 to 1.265
-fast       cfg_clk     0.354 to 0.384        0.365       0.030            0.354 to 0.384
-=========  ==========  ====================  ==========  ===============  ==================
+=========  ==========  ====================  ======  ======  ==============  ===============
+Corner     Clock       Flip-flops            Mean    Spread  Model clock     Release 1.0:
+                       (min to max, ns)      (ns)    (ns)    tree path (ns)  mean, spread
+=========  ==========  ====================  ======  ======  ==============  ===============
+slow       core_clk    2.050 to 2.701        2.475   0.651   1.613 to 2.701  2.583, 0.493
+slow       cfg_clk     0.995 to 1.155        1.079   0.160   0.995 to 1.155  0.814, 0.069
+typical    core_clk    1.294 to 1.679        1.539   0.385   1.001 to 1.679  1.653, 0.310
+typical    cfg_clk     0.616 to 0.720        0.670   0.104   0.616 to 0.720  0.527, 0.051
+fast       core_clk    0.865 to 1.116        1.018   0.251   0.672 to 1.116  1.142, 0.216
+fast       cfg_clk     0.402 to 0.485        0.441   0.083   0.402 to 0.485  0.365, 0.030
+=========  ==========  ====================  ======  ======  ==============  ===============
 
 ``core_clk`` reaches 6,094 flip-flops and ``cfg_clk`` 94. The clock gates' own latches
-are not counted as flip-flops here.
+are not counted as flip-flops here. The tree of release 1.1 has a larger spread than
+release 1.0's, because its balance works to the 85th percentile of the arrivals and leaves
+the later branches as they are (the specification, Clocking).
 
 The port budgets count from the mean clock arrival that the constraints measure, with
 the ``sg13g2_buf_4`` driver at the clock pins and midway between the derated early and
-late arrivals. As the functional constraints measure it on the final database of
-final-1 with the SPEF view of each corner, that mean is 2.682 ns for ``core_clk`` and
-0.992 ns for ``cfg_clk`` at the slow corner, 1.711 and 0.632 ns at the typical corner,
-and 1.175 and 0.424 ns at the fast corner, and sign-off of run final-4 measured 2.683 and 0.991 ns at the slow corner and the
-same figures as final-1 at the other two.
-The chip's clock tree must deliver its own launch and capture edges with that latency in
-mind.
+late arrivals. Sign-off of run final-5 measured that mean at 2.575 ns for ``core_clk``
+and 1.165 ns for ``cfg_clk`` at the slow corner, 1.596 and 0.720 ns at the typical corner,
+and 1.050 and 0.469 ns at the fast corner (release 1.0: 2.683 and 0.991 ns, 1.711 and
+0.631 ns, 1.175 and 0.423 ns). The chip's clock tree must deliver its own launch and
+capture edges with that latency in mind.
 
 Registers on port paths must stay within 500 ps of that mean. Sign-off's ``clocks`` check
-of run final-4 found the farthest of the 143 ``core_clk`` port registers
-(``well_buffers.well_buffer[3].sram.read_data[11]``) 0.179 ns from the mean at the slow
-corner, 0.112 ns at the typical corner and 0.080 ns at the fast corner. The farthest of
-the 84 ``cfg_clk`` port registers (``reg_port_cfg.reg_rdata[4]``) lay 0.044, 0.030 and
-0.019 ns from it. The slowest clock-pin transition at the typical corner was 121.1 ps,
+of run final-5 found the farthest of the 143 ``core_clk`` port registers
+(``stream_input.capture_valid``) 0.175 ns from the mean at the slow corner and 0.100 ns at
+the typical corner, and the farthest at the fast corner (``core_reset.second_stage``)
+0.072 ns from it. The farthest of the 84 ``cfg_clk`` port registers lay 0.084, 0.054 and
+0.044 ns from it. The slowest clock-pin transition at the typical corner was 107.7 ps,
 against sign-off's bar of 150 ps.
 
 Both resets are active low and asserted asynchronously. ``core_rst_n`` is released
@@ -253,7 +253,7 @@ Pipeline stages
 ---------------
 
 The specification limits the worst-path delay of the longest stage from E1 to A3 to 1.4
-times that of the shortest. The table below is the hand-off table of run final-3. It was
+times that of the shortest. The table below is the hand-off table of run final-5. It was
 printed by ``scripts/stage_table.py`` in ``make signoff`` on the final database with its
 own SPEF (``6_final.spef``), at the slow corner with ``constraints/func.sdc``, the wires
 at 1.12 times their nominal capacitance and propagated clocks. A stage's delay is the
@@ -262,22 +262,23 @@ start flip-flop, derated by 5% and with clock-to-output included. Only flip-flop
 so the SRAM read is not counted. The end registers of each stage are listed in
 ``flow/stages.tcl``.
 
-=====  ==========  =============================================================================  =============================================================================
-Stage  Delay (ns)  Start of the worst path                                                        End of the worst path
-=====  ==========  =============================================================================  =============================================================================
-E1     5.721       ``decoder_core.lane_pair[2].emission_unit.buffer_select[0]$_DFF_PN0_``         ``decoder_core.lane_pair[2].emission_unit.late_clip$_DFF_PN0_``
-E2     5.982       ``decoder_core.lane_pair[1].emission_unit.late_clip$_DFF_PN0_``                ``decoder_core.lane_pair[1].emission_unit.square[18]$_DFF_PN0_``
-E3     6.285       ``decoder_core.lane_pair[2].emission_unit.late_weight[1]$_DFF_PN0_``           ``decoder_core.lane_pair[2].emission_unit.normalized_emission[15]$_DFF_PN0_``
-A1     7.289       ``decoder_core.lane_pair[1].acs_unit.state_copy[1].length_bits[2]$_DFF_PN0_``  ``decoder_core.lane_pair[1].acs_unit.pair_second[34]$_DFF_PN0_``
-A2     6.779       ``decoder_core.lane_pair[0].acs_unit.pair_best[53]$_DFF_PN0_``                 ``decoder_core.lane_pair[0].acs_unit.second[6]$_DFF_PN0_``
-A3     6.558       ``decoder_core.lane_pair[3].acs_unit.best[1]$_DFF_PN0_``                       ``decoder_core.lane_pair[3].acs_unit.registered_metric[11]$_DFF_PN0_``
-=====  ==========  =============================================================================  =============================================================================
+=====  ==========  ==============================================================================  ==============================================================================
+Stage  Delay (ns)  Start of the worst path                                                         End of the worst path
+=====  ==========  ==============================================================================  ==============================================================================
+E1     5.801       ``well_buffers.well_buffer[2].sram.read_data[1]$_DFF_PN0_``                     ``decoder_core.lane_pair[2].emission_unit.late_clip$_DFF_PN0_``
+E2     5.848       ``decoder_core.lane_pair[3].emission_unit.late_below$_DFF_PN0_``                ``decoder_core.lane_pair[3].emission_unit.square[20]$_DFF_PN0_``
+E3     6.231       ``decoder_core.lane_pair[2].emission_unit.late_weight[1]$_DFF_PN0_``            ``decoder_core.lane_pair[2].emission_unit.normalized_emission[15]$_DFF_PN0_``
+A1     7.209       ``decoder_core.store.read_copy[0].bank_bit$_DFF_PN0__clone1``                   ``decoder_core.lane_pair[1].acs_unit.pair_second[4]$_DFF_PN0_``
+A2     6.818       ``decoder_core.lane_pair[1].acs_unit.pair_best[51]$_DFF_PN0_``                  ``decoder_core.lane_pair[1].acs_unit.second[9]$_DFF_PN0_``
+A3     6.350       ``decoder_core.lane_pair[2].emission_unit.normalized_emission[1]$_DFF_PN0_``    ``decoder_core.store.metrics[2029]$_DFF_PN0_``
+=====  ==========  ==============================================================================  ==============================================================================
 
-The longest stage is A1 at 7.289 ns and the shortest E1 at 5.721 ns, a ratio of 1.274
+The longest stage is A1 at 7.209 ns and the shortest E1 at 5.801 ns, a ratio of 1.243
 against the specification's 1.4, and the script ended with ``stage balance: PASS``. Every
 stage lies inside the 5.3 to 7.4 ns window that the specification (Stage balance) sets
-for each stage, A1 with 0.111 ns to spare, because the flow repairs A1's end registers
-to 0.4 ns of setup slack. Run final-2 had routed A1 at 7.523 ns, above the window.
+for each stage, A1 with 0.191 ns to spare, because the flow repairs A1's end registers
+to 0.4 ns of setup slack. Run final-2 had routed A1 at 7.523 ns, above the window, and
+release 1.0 (run final-3) had A1 at 7.289 ns and a ratio of 1.274.
 
 Cloned registers
 ----------------

@@ -1,3 +1,42 @@
+Release 1.1
+===========
+
+Release 1.1 cuts the block's power in the workload run from 39.36 to 25.43 mW, and that of
+its clock network from 20.04 to 6.31 mW, at the same frequency, function, outline, pins
+and memories. The RTL, the testbench and the constraints are those of release 1.0. The
+clock tree is new (the specification, Clocking): every register is clocked through its
+gate, a root buffer, a branch buffer and a leaf buffer sized to its load, and the tree
+builder joins only the gates. The ECO stage now also repairs hold under 0.03 ns, the
+stage stamps no longer hold absolute paths, placement joins the supply pins of its macro
+output buffers, and scan chain 7 has the budget of ``cfg_clk`` in sign-off's
+configuration. The hand-off views keep their names and form, with the new tree's latency
+(the integration notes, Clocks and resets).
+
+The release is the commit that records run final-5. ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` built that run from an empty build folder at commit 2999b78, whose
+flow inputs the release commit keeps, and ended in SIGNOFF PASS with both power goals met
+and the project's own checks passing. ``runs/power_1_1.rst`` records it, and the release
+run on its database (run release-2) is named in the README.
+
+=====================================  ==================================================
+Figure (run final-5)                   Value
+=====================================  ==================================================
+Clock                                  ``core_clk`` 8.47 ns (118 MHz), ``cfg_clk`` 20 ns
+Setup slack, ``func``                  +0.392 ns slow, +1.833 typical, +2.140 fast
+Hold slack, ``func``                   +0.049 ns fast, +0.124 typical, +0.221 slow
+Throughput                             125.1 decisions per 1000 cycles
+Outline                                2060.80 x 1288.00 um
+Cells                                  47,680 after synthesis, 794,029 um2 of cells
+Static drop                            0.065% on VDD, 0.080% on VSS (3% allowed)
+Power, workload at typical             25.43 mW, 6.31 mW of it in the clock network
+DRC, LVS, antennas                     clean
+=====================================  ==================================================
+
+Nothing is open against the specification's limits or the goals of the release. No
+register got a new enable, no cell power was recovered on paths with slack, and the
+memory lead still counts from the mean of all registers; the README lists these with
+the weaknesses that remain from release 1.0.
+
 Release 1.0
 ===========
 

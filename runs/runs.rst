@@ -150,3 +150,43 @@ standard-cell area without macros.
      - 0 (sign-off)
      - 890,402
      - ``final_closure.rst``, ``doc/release.rst``
+   * - power-1.0
+     - 206558d (flow inputs of b73caf3), empty build folder, 8 threads
+     - GDS, sign-off
+     - +0.352 (sign-off)
+     - 0
+     - +0.074 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off)
+     - 890,402
+     - ``power_1_0.rst``
+   * - tree-0 to tree-8
+     - placement of power-1.0, 4 threads
+     - clock tree (tree-8 to global route)
+     - +0.16 (tree-8, global route)
+     - 0
+     - +0.10 (tree-8, global route)
+     - 0 (tree-8)
+     - not run
+     - not measured
+     - ``power_1_1.rst``
+   * - trial-1
+     - tree-6, 6 threads
+     - ECO (nothing to repair), GDS, sign-off; ECO again with the 0.03 ns floor
+     - +0.559 (sign-off); +0.557 after the ECO
+     - 0
+     - +0.006 (sign-off, fast corner); +0.031 after the ECO
+     - 0
+     - 0 (sign-off)
+     - 786,072
+     - ``power_1_1.rst``
+   * - final-5
+     - 2999b78, empty build folder, 8 threads
+     - ECO (3 cells), GDS, recorded sign-off
+     - +0.392 (sign-off)
+     - 0
+     - +0.049 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off)
+     - 794,029
+     - ``power_1_1.rst``, ``signoff.csv``

@@ -1,16 +1,16 @@
 name,figure,value
 basecaller,bench_decisions_per_kcycle,125.1
 basecaller,bench_mixed_decisions_per_kcycle,107.12
-basecaller,cell_area_um2,890402
+basecaller,cell_area_um2,794029
 basecaller,core_area_um2,2.53379e+06
 basecaller,die_area_um2,2.65431e+06
-basecaller,excepted_endpoints,336
+basecaller,excepted_endpoints,338
 basecaller,exceptions,18
-basecaller,hold_slack_ns,0.073583
+basecaller,hold_slack_ns,0.049296
 basecaller,max_delays_ns,28.47
 basecaller,period_ns,8.47
-basecaller,power_mw,39.356
-basecaller,setup_slack_ns,0.352308
+basecaller,power_mw,25.4288
+basecaller,setup_slack_ns,0.392153
 basecaller,synth_cells,47680
-basecaller,timed_endpoints,32502
-basecaller,wire_length_um,2.84991e+06
+basecaller,timed_endpoints,32503
+basecaller,wire_length_um,2.70289e+06
