@@ -370,8 +370,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final database into
-``build/flow/views``, and then checks them. ``flow/views.mk`` holds the rules, and in run
-final-3 ``make signoff`` ran them as ``make views-check views-selftest``.
+``build/flow/views``, and then checks them. ``flow/views.mk`` holds the rules, and in runs
+final-3 and final-5 ``make signoff`` ran them as ``make views-check views-selftest``.
+Release 1.1 changes no view's name, form or pin. Its timing models carry the latency of
+the new clock tree (Clocks and resets), and final-5's check passed with a worst
+difference of 2.6 ps against the routed block.
 
 =======================================  ==============================================
 File                                     Contents

@@ -12,11 +12,12 @@ output buffers, and scan chain 7 has the budget of ``cfg_clk`` in sign-off's
 configuration. The hand-off views keep their names and form, with the new tree's latency
 (the integration notes, Clocks and resets).
 
-The release is the commit that records run final-5. ``make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record`` built that run from an empty build folder at commit 2999b78, whose
-flow inputs the release commit keeps, and ended in SIGNOFF PASS with both power goals met
-and the project's own checks passing. ``runs/power_1_1.rst`` records it, and the release
-run on its database (run release-2) is named in the README.
+Release 1.1 of ``basecaller`` is commit 8813ac2, which records run final-5. ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record`` built that run from an empty build folder at commit
+2999b78, whose flow inputs 8813ac2 keeps, and ended in SIGNOFF PASS with both power goals
+met and the project's own checks passing. ``signoff run signoff/basecaller.toml
+--release`` on the same database at 8813ac2 (run release-2) ended in SIGNOFF PASS with 30
+checks, the record within 2% and nothing pending. ``runs/power_1_1.rst`` records both.
 
 =====================================  ==================================================
 Figure (run final-5)                   Value
@@ -32,7 +33,9 @@ Power, workload at typical             25.43 mW, 6.31 mW of it in the clock netw
 DRC, LVS, antennas                     clean
 =====================================  ==================================================
 
-Nothing is open against the specification's limits or the goals of the release. No
+Nothing is open against the specification's limits or the goals of the release. The
+release run's DRC left out the kit's extra rules, which the DRC of final-5 ran (862
+rules, no marker), and neither checked density. No
 register got a new enable, no cell power was recovered on paths with slack, and the
 memory lead still counts from the mean of all registers; the README lists these with
 the weaknesses that remain from release 1.0.

@@ -495,19 +495,19 @@ Clocking
 ``survivor_ring[1]``. Every register is clocked through four stages below the top tree:
 its clock gate, a root buffer beside the gate, a branch buffer of at most eight leaves
 and a leaf buffer of at most eight flops (the library's fanout limit). Registers without
-an enable are taken in groups of up to 64, and each group has a ``sg13g2_buf_2`` in place
-of a gate, so that gated and free registers pass the same number of stages. The branches
-are built from placement by ``flow/clock_branches.tcl``. A set of loads wider than 150 um
-(leaves) or 600 um (branches) is first cut at its widest gap, and any other set is cut at
-right angles to its wider side into groups of equal size, so that no group joins two
-distant clusters or is left with one or two loads. Each buffer is the smallest of
-``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose estimated load stays within 50, 120 or
-250 fF, counting 4 fF a pin and 0.17 fF/um over 1.2 times the half perimeter of its
-loads and its own place. A root buffer is at least a ``sg13g2_buf_4`` and sits beside its
+an enable are taken in groups of up to 64 within 600 um, and each group has a
+``sg13g2_buf_2`` in place of a gate, so that gated and free registers pass the same
+number of stages. The branches are built from placement by ``flow/clock_branches.tcl``.
+A set of loads wider than 150 um (leaves) or 600 um (branches) is first cut at its widest
+gap, and any other set is cut at right angles to its wider side into groups of equal
+size, so that no group joins two distant clusters or is left with one or two loads. Each
+buffer is the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose estimated
+load stays within 50, 120 or 250 fF, counting 4 fF a pin and 0.17 fF/um over 1.2 times
+the half perimeter of its loads and its own place. A root buffer is at least a ``sg13g2_buf_4`` and sits beside its
 gate, so that a gate always drives one small load.
 
-The tree builder then joins the gates and stand-ins only (223 on ``core_clk`` and 3 on
-``cfg_clk``), with a ``sg13g2_buf_2`` over each cluster of up to eight within 100 um, an
+The tree builder then joins the gates and stand-ins only (233 on ``core_clk`` and 3 on
+``cfg_clk`` in run final-5), with a ``sg13g2_buf_2`` over each cluster of up to eight within 100 um, an
 H-tree of ``sg13g2_buf_8`` with a buffer at least every 300 um, and a ``sg13g2_buf_16`` at
 the root. It takes a gate for a flop, so a branch that is faster than most (few loads,
 short wires) reaches its registers early. Such a branch gets ``sg13g2_buf_1`` stages

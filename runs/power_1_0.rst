@@ -45,15 +45,15 @@ buffers. Below each gate it builds an H-tree whose leaves drive four flops on av
 The level walk of ``scripts/flow_power`` also counts 302 inverters at levels 20 to 24,
 which were not examined.
 
-=======  =====  ==============================================  =====
-Level    Cells  Masters                                         mW
-=======  =====  ==============================================  =====
-1 to 10  99     ``sg13g2_buf_8`` 68 (memory branch), buf_16 31  1.56
-11 to 18 623    buf_16 487, gates 93, buf_8 43                  6.40
-19       574    buf_16 528, gates 46                            2.96
-20       838    buf_16 704, gates 49, inverters 85              2.64
-21 to 24 1,019  buf_16 767, inverters 217, gates 27, buf_8 8     6.32
-=======  =====  ==============================================  =====
+========  =====  ==================================================================  ====
+Level     Cells  Masters                                                             mW
+========  =====  ==================================================================  ====
+1 to 10   99     ``sg13g2_buf_8`` 68 (memory branch), ``sg13g2_buf_16`` 31           1.56
+11 to 18  623    ``sg13g2_buf_16`` 487, gates 93, ``sg13g2_buf_8`` 43                6.40
+19        574    ``sg13g2_buf_16`` 528, gates 46                                     2.96
+20        838    ``sg13g2_buf_16`` 704, gates 49, inverters 85                       2.64
+21 to 24  1,019  ``sg13g2_buf_16`` 767, inverters 217, gates 27, ``sg13g2_buf_8`` 8  6.32
+========  =====  ==================================================================  ====
 
 By gated branch
 ---------------

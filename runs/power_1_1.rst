@@ -44,7 +44,8 @@ delay buffers, and the run was dropped.
 Tree-3 is the structure of the release. ``flow/clock_branches.tcl`` builds every register's
 branch from placement (a leaf of at most eight flops, a branch buffer of at most eight
 leaves), puts a ``sg13g2_buf_2`` in place of a gate over the free registers, and the tree
-builder joins only the 226 gates and stand-ins, with ``sg13g2_buf_8`` every 300 um. The
+builder joins only the 226 gates and stand-ins (236 from tree-7 on, which also splits the
+free registers at 600 um), with ``sg13g2_buf_8`` every 300 um. The
 clock network fell to a third, but the arrival spread over 1.48 ns, because each weak
 ``sg13g2_slgcp_1`` drove the wires to its branch buffers itself: its branch took 0.48 to
 1.47 ns below the gate. With a root buffer beside every gate (tree-4) the branch delays
@@ -121,6 +122,25 @@ total                                   129,399    39.356  138,059    25.429
 clock network (sign-off's figure)                  20.036             6.312
 ======================================  =========  ======  =========  ======
 
+Clock tree of final-5 by level (``scripts/flow_power`` on the routed database with
+sign-off's typical SPEF, which read 25.226 mW in all and the same 6.312 mW in the clock
+network). The memory branch shares the first levels with the trunk, the gates sit at
+levels 10 and 11, and below them come the root, balance, branch and leaf buffers.
+
+========  =====  =================================================================  =====
+Level     Cells  Masters                                                            mW
+========  =====  =================================================================  =====
+1 to 9    93     ``sg13g2_buf_8`` 35, ``_2`` 41, ``_16`` 17                         1.289
+10 to 11  315    gates 215, ``sg13g2_buf_2`` 74, ``_8`` 13, ``_4`` 12, ``_16`` 1    1.227
+12 to 13  562    ``sg13g2_buf_1`` 271, ``_4`` 235, ``_8`` 36, ``_2`` 17, ``_16`` 3  0.671
+14 to 16  1,289  ``sg13g2_buf_1`` 511, ``_2`` 504, ``_4`` 253, ``_8`` 21            1.637
+17 to 22  652    ``sg13g2_buf_2`` 499, ``_1`` 108, ``_4`` 42, ``_8`` 3              1.438
+========  =====  =================================================================  =====
+
+The 160 gates that pass an edge in under 5% of cycles carry 3,549 registers and 1,543
+buffers and draw 0.43 mW with them (0.72 mW in release 1.0). The 56 busier gates carry
+1,975 registers and 668 buffers and draw 1.91 mW (6.18 mW).
+
 The tree now has 2,620 buffers against 2,542 (memory branches aside), but most are
 ``sg13g2_buf_2`` and ``sg13g2_buf_4`` below the gates, which switch only while their gate
 is open. The clock spread at the slow corner grew from 0.49 to 0.65 ns, and setup improved
@@ -137,3 +157,12 @@ Not done
 - Hold keeps the flow's margin of 0.15 ns, since the spread grew. The ECO stage's floor
   of 0.03 ns caught the routed database's -0.00 ns.
 - The memory lead counts from the mean of all registers (finding C4).
+
+Release run
+-----------
+
+Run release-2 ran ``signoff run signoff/basecaller.toml --release`` on final-5's database
+in a checkout of commit 8813ac2, whose flow inputs are those of 2999b78 and whose
+``runs/signoff.csv`` holds final-5's figures. It ended in SIGNOFF PASS with 30 checks
+passed, ``record`` 17 of 17 and ``goals`` 4 of 4. Its DRC left out the kit's extra rules,
+as the tool does for a release of over 10,000 cells, and neither run checked density.

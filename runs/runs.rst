@@ -190,3 +190,13 @@ standard-cell area without macros.
      - 0 (sign-off)
      - 794,029
      - ``power_1_1.rst``, ``signoff.csv``
+   * - release-2
+     - 8813ac2, database of final-5
+     - ``signoff run --release``
+     - +0.392 (sign-off)
+     - 0
+     - +0.049 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off)
+     - 794,029
+     - ``power_1_1.rst``, ``doc/release.rst``

@@ -12,14 +12,17 @@ flat and has one level.
 
 ## Status
 
-The design is **signed off** at release 1.1. Release 1.1 rebuilds the clock tree of
-release 1.0 for power, with the same RTL, outline, pins and memories. At commit 2999b78,
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout with an empty
-build folder (run final-5) ended in SIGNOFF PASS for `basecaller` with every check in
-`func` and `shift` at the slow, typical and fast corners and both power goals met, and
-the project's own scripts passed. `doc/release.rst` names the release commit and its
-release run. `runs/signoff.csv` holds the figures of final-5, `runs/power_1_1.rst`
-describes the work and `runs/power_1_0.rst` the power of release 1.0.
+The design is **signed off**, and **release 1.1 is commit 8813ac2**. Release 1.1 rebuilds
+the clock tree of release 1.0 for power, with the same RTL, outline, pins and memories.
+At commit 2999b78, whose flow inputs 8813ac2 keeps, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder (run final-5)
+ended in SIGNOFF PASS for `basecaller` with every check in `func` and `shift` at the
+slow, typical and fast corners and both power goals met, and the project's own scripts
+passed. `signoff run signoff/basecaller.toml --release` on that database at 8813ac2 (run
+release-2) then ended in SIGNOFF PASS with 30 checks and nothing pending.
+`signoff/pending` is empty, `runs/signoff.csv` holds the figures of final-5,
+`runs/power_1_1.rst` describes the work, `runs/power_1_0.rst` the power of release 1.0,
+and `doc/release.rst` both releases.
 
 Release 1.0 is commit b73caf3 (runs final-4 and release-1, `runs/final_closure.rst`). Its
 checkout passes `signoff lock`, and run power-1.0 rebuilt the same flow inputs (commit
@@ -60,7 +63,9 @@ final-4 (commit b73caf3).
 | Hand-off views against the routed block | passed (tolerance 10 ps), worst difference 2.6 ps | passed | views check |
 
 Sign-off's DRC note says that density was not checked, and LVS and DRC treat the SRAMs
-as black boxes.
+as black boxes. The DRC of final-5 ran all 862 rules of the deck. The release run ran
+the deck without the kit's extra rules, as the tool does for a release of over 10,000
+cells.
 
 ## Closed and open
 
@@ -75,7 +80,7 @@ Closed for release 1.1: the power record of release 1.0 (run power-1.0), the clo
 built below the gates with the tree builder joining only the gates, its review (C1 to C7
 in `doc/design_review.rst`), the workload power of any flow database
 (`scripts/flow_power`), both power goals, the clean rebuild with recorded sign-off (run
-final-5), and the flow weaknesses of release 1.0 on stage stamps, the supply pins of the
+final-5), release 1.1 (run release-2), and the flow weaknesses of release 1.0 on stage stamps, the supply pins of the
 macro output buffers and the budget of scan chain 7.
 
 Open, none of them against a limit or goal:
@@ -88,8 +93,8 @@ Open, none of them against a limit or goal:
 - the clock spread at the slow corner grew from 0.49 to 0.65 ns, so hold was not
   repaired to a smaller margin; the flow keeps 0.15 ns and the routed database is
   repaired again under 0.03 ns. Final-5 has 1,780 hold buffers against 2,025;
-- the memory lead still counts from the mean of all registers (finding C4), so 166 hold
-  buffers of the trial sat on macro inputs.
+- the memory lead still counts from the mean of all registers (finding C4); after the
+  tree stage of tree-6, 166 hold buffers sat on macro inputs.
 
 Weaknesses found and not yet answered:
 
@@ -122,7 +127,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command (`.ci/run` installs pytest and runs it with an empty HOME): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, `signoff` function checks with mutants and coverage, and beside them the flow through placement with its checks, the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test |
+| `make ci` | the test command (15 minutes from a clean clone of 8813ac2 with an empty HOME on 15 cores; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, `signoff` function checks with mutants and coverage, and beside them the flow through placement with its checks, the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test |
 | `make place` | synthesis, floorplan and placement (each stage reruns only when the content of its inputs changes) |
 | `make finish` | scan stitching, clock trees, routing, fill, the ECO stage on the routed database and the GDS |
 | `make views` | the hand-off views of the final database (GDS, LEF abstract, netlist, SPEF and Liberty at each corner, SDC of both modes) and their check |
