@@ -151,12 +151,21 @@ checks-selftest: place
 
 VERIF = build/verif
 
-.PHONY: xcheck lint-lanes verif-selftest
+.PHONY: xcheck lint-lanes bench-seeds bench-seeds-ci verif-selftest
 xcheck:
 	scripts/xcheck
 
 lint-lanes:
 	scripts/lint_lanes 4 2
+
+# the testbench from random initial values, every run at several seeds
+BENCH_SEEDS = scripts/bench_seeds --jobs 4 --work $(VERIF)/seeds
+
+bench-seeds:
+	$(BENCH_SEEDS) --seeds 20 --seeds-for registers=40 --seeds-for core_reset=40 --seeds-for cfg_reset=40
+
+bench-seeds-ci:
+	$(BENCH_SEEDS) --seeds 2
 
 verif-selftest:
 	mkdir -p $(VERIF)
@@ -164,6 +173,8 @@ verif-selftest:
 	grep -q 'xcheck: FAIL, reg_err is x' $(VERIF)/selftest_xcheck.log
 	! scripts/lint_lanes 8 > $(VERIF)/selftest_lanes.log 2>&1
 	grep -q 'lint_lanes: ACS_LANES=8 FAIL' $(VERIF)/selftest_lanes.log
+	! $(BENCH_SEEDS) --runs workload --seeds 1 --timeout 0.1 --logs $(VERIF)/selftest_seeds > $(VERIF)/selftest_seeds.log 2>&1
+	grep -q 'seed 1: timed out after 0.1 s' $(VERIF)/selftest_seeds.log
 
 SCAN_SIM = scripts/scan_sim --odb $(ROUTED_ODB) --chains $(RESULTS)/scan_chains.txt
 
@@ -180,7 +191,7 @@ scan-sim-selftest: finish
 # side by side, each in its own order
 .PHONY: ci-function ci-flow
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck verif-selftest signoff-function
+	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck bench-seeds-ci verif-selftest signoff-function
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest

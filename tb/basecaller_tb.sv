@@ -25,12 +25,13 @@ module basecaller_tb;
   string test = "workload";
   real period_ns = 8.47;
   real half_period = 4.235;
+  int seed = 0;
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
-  logic test_mode = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic test_mode = 1'b1;
   longint cycle = 0;
 
   logic [63:0] s_axis_tdata;
@@ -114,15 +115,18 @@ module basecaller_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
     half_period = period_ns / 2.0;
     forever begin
       #(half_period) core_clk = ~core_clk;
     end
   end
 
-  // cfg_clk starts off the core_clk grid so that the two never line up
+  // cfg_clk starts 1 ps off the 5 ps grid of the core_clk edges, so that neither its edges
+  // nor an input changed 1 ns after one ever meet a core_clk edge. verilator loses a clock
+  // edge when a process resumed from a delay in the same time step then waits on that clock
   initial begin
-    #3.3;
+    #3.301;
     forever begin
       #10.0 cfg_clk = ~cfg_clk;
     end
@@ -352,7 +356,7 @@ module basecaller_tb;
     @(posedge core_clk);
     #1 core_rst_n = 1'b1;
     repeat (8) @(posedge core_clk);
-    $display("RUN %s, core_clk period %0.3f ns", test, period_ns);
+    $display("RUN %s, seed %0d, core_clk period %0.3f ns", test, seed, period_ns);
   endtask
 
   task automatic assert_core_reset();
@@ -885,8 +889,23 @@ module basecaller_tb;
     finish_run(IDLE);
   endtask
 
+  // power-up reset
+  // both pins fall before the first clock edge while test_mode bypasses the reset
+  // synchronizers. a simulator applies an asynchronous reset only on its edge, and a
+  // synchronizer that starts at 0 would hide the fall from every flop behind it, which
+  // on silicon is held in reset by the level alone
   initial begin
-    #0;
+    #0.2;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #0.2;
+    test_mode = 1'b0;
+
+    // a seed also moves the source gaps and the sink stalls
+    if (seed != 0) begin
+      source.random_state ^= 32'(seed) * 32'h0001_0003;
+      sink.random_state ^= 32'(seed) * 32'h0001_0003;
+    end
     start_run();
     case (test)
       "workload": run_workload();
