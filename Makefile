@@ -159,7 +159,9 @@ lint-lanes:
 	scripts/lint_lanes 4 2
 
 # the testbench from random initial values, every run at several seeds
-BENCH_SEEDS = scripts/bench_seeds --jobs 4 --work $(VERIF)/seeds
+# tb/invariants.sv holds the assertions that the mutant arguments rest on (runs/mutants.rst).
+# it binds into the rtl, which signoff's bench may not, so it is compiled here beside the bench
+BENCH_SEEDS = scripts/bench_seeds --jobs 4 --work $(VERIF)/seeds --with tb/invariants.sv
 
 bench-seeds:
 	$(BENCH_SEEDS) --seeds 20 --seeds-for registers=40 --seeds-for core_reset=40 --seeds-for cfg_reset=40
@@ -175,6 +177,13 @@ verif-selftest:
 	grep -q 'lint_lanes: ACS_LANES=8 FAIL' $(VERIF)/selftest_lanes.log
 	! $(BENCH_SEEDS) --runs workload --seeds 1 --timeout 0.1 --logs $(VERIF)/selftest_seeds > $(VERIF)/selftest_seeds.log 2>&1
 	grep -q 'seed 1: timed out after 0.1 s' $(VERIF)/selftest_seeds.log
+	rm -rf $(VERIF)/selftest_rtl
+	mkdir -p $(VERIF)/selftest_rtl
+	cp rtl/*.sv $(VERIF)/selftest_rtl/
+	sed -i "s/assign decoder_busy = .*/assign decoder_busy = 1'b1;/" $(VERIF)/selftest_rtl/decoder_core.sv
+	! scripts/bench_seeds --jobs 4 --work $(VERIF)/selftest_invariants --with tb/invariants.sv \
+	  --rtl $(VERIF)/selftest_rtl --runs registers --seeds 1 > $(VERIF)/selftest_invariants.log 2>&1
+	grep -q 'decoder busy with no buffer busy' $(VERIF)/selftest_invariants.log
 
 SCAN_SIM = scripts/scan_sim --odb $(ROUTED_ODB) --chains $(RESULTS)/scan_chains.txt
 

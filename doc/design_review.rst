@@ -87,18 +87,20 @@ testbench run (``+test=...``), the check or the run record that covers it.
      - Holds without reset, fields registered on the first rise, ``reg_ack`` held back by
        a ``cfg_clk`` copy of the core reset.
      - ``core_reset`` (refused table write, short resets in penalty-write traffic),
-       ``cfg_reset`` (write cut by a cfg reset)
+       ``cfg_reset`` (write cut by a cfg reset), both from random initial values at 40
+       seeds (``make bench-seeds``)
    * - R10
      - After a one-cycle cfg reset a new request takes the old acknowledge.
      - moderate
      - Fixed access latency, acknowledge synchronizer reset to 1, 8 cycles of low
        acknowledge before a new request.
-     - ``cfg_reset``
+     - ``cfg_reset``, also at 40 seeds (``make bench-seeds``)
    * - R11
      - A core reset leaves both streams in mid-well.
      - moderate
      - ``core_rst_n`` resets both stream interfaces; source and sink are reset with it.
-     - ``core_reset``
+     - ``core_reset`` (also resets inside traceback jobs), at 40 seeds (``make
+       bench-seeds``)
    * - R12
      - Argmin ties had no rule.
      - moderate

@@ -305,6 +305,11 @@ def main():
     for length in [100, 4, 36]:
         stream.well(realistic_signals(rng, length), realistic)
     stream.write("core_reset_3")
+    # both slots decode a 128-flow well while the reset falls in their traceback jobs
+    stream = Stream(bands=2)
+    for _ in range(2):
+        stream.well(realistic_signals(rng, 128), realistic)
+    stream.write("core_reset_4")
 
     rng = random.Random(10)
     stream = Stream(bands=2)

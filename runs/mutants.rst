@@ -200,3 +200,155 @@ Survivor   Change
 =========  ============================================================================
 
 Survivors 36, 94, 100, 110 and 114 have not yet been examined, and none has a new test.
+
+Survivors of signoff 1.6d examined (RTL of release 1.1)
+-------------------------------------------------------
+
+``signoff run signoff/basecaller.toml --only design,bench,coverage,mutants`` was run on the
+RTL of release 1.1 with the testbench that carries the two new checks below. The draw is
+the same 30 and 20 mutants, and every verdict other than those of 94 and 114 is unchanged.
+
+=========  ======================================================  ====================
+Survivor   New check                                               Runs that fail
+=========  ======================================================  ====================
+94         four core resets timed from the last beat of a pair     core_reset
+           of 128-flow wells, so that each falls in a traceback
+           job of one slot or both, each followed by a STATUS
+           read raised as the reset ends, which must read IDLE
+114        a request raised from the sixth cycle after the last    all ten, registers
+           ``reg_ack`` is acknowledged in its 8th cycle, checked   first
+           on every such access and on 16 reads in ``registers``
+           raised 6 to 21 cycles after the last acknowledge
+=========  ======================================================  ====================
+
+Mutant 94 leaves the step sequence of traceback engine 1 running through a core reset. A
+job cut by the reset keeps cycling through its read phases while everything around it is
+held, and after the reset the engine runs a job of 127 reads from cleared registers, so
+STATUS.IDLE stays 0 for about 500 cycles. Three of the four resets fall in a job of engine
+1, and the mutant fails at each of them:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 47860: STATUS 00000000 reg_err 0 after a core reset 1500 cycles after the last beat, expected 00000001
+   BENCH FAIL cycle 49815: STATUS 00000000 reg_err 0 after a core reset 1650 cycles after the last beat, expected 00000001
+   BENCH FAIL cycle 54575: STATUS 00000000 reg_err 0 after a core reset 2150 cycles after the last beat, expected 00000001
+
+Mutant 114 inverts the rule that arms the acknowledge on the ``cfg_clk`` side. While the
+synchronized acknowledge is low the flag reads 0, and it rises only in the first cycle in
+which the acknowledge reads high, so ``reg_ack`` comes one cycle late. The interface
+specification (Register port, Handshake) allows the 9th and 10th cycle only for a
+synchronizer that resolves late, which a simulation never does, so the check holds the
+request to the 8th cycle while both clocks run at their nominal periods:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 21163: read of 002 raised 6 cfg_clk cycles after the last reg_ack acknowledged in cycle 9, not 8
+
+The RTL gives exactly 8 on every such access of the ten runs (67 of them in ``registers``).
+
+===============================  ==============  ========================================
+Figure                           Release 1.1     Release 1.1 RTL, new checks
+===============================  ==============  ========================================
+Caught, all modules (bar 26)     27 of 30        27 of 30
+Caught, control logic (bar 14)   16 of 20        18 of 20
+Lines and branches covered       99.2%, 98.8%    99.2%, 98.8%
+Bench runs, sum of run times     11.5 s          12.1 s (``core_reset`` from 0.7 to 1.0 s)
+===============================  ==============  ========================================
+
+Survivors of this run
+~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===============================================================================
+Survivor   Status
+=========  ===============================================================================
+12         no port shows it (argued above for the third run)
+16         no port shows it (argued above for the third run)
+36         no port shows it, argued below
+100        no port shows it, argued below
+110        no port shows it, argued below
+=========  ===============================================================================
+
+Mutant 36 changes the initial pattern of one state outside phase class 0 from 65535 to
+65503 (bit 5 of the low byte), and only at flow 0. At flow 0 every state in phase classes
+0, 1 and 3 has a predecessor in class 0, whose candidate is a penalty of at most 4095, so
+its best candidate, pointer and new metric do not change. Its new metric is at most 4095 +
+16575 = 20670. A state in class 2 has no predecessor in class 0, so its best candidate
+is at least 65503 and its new metric at least 65503 in both designs. The flow 0 records
+of pointers and margins can differ, but no job reads the record of flow 0. At flow 1 every
+state has at least two predecessors in classes 0, 1 and 3, whose candidates are at most
+20670 + 4095 = 24765, and the candidates from class 2 are at least 65503. Best, pointer
+and runner-up of every state are therefore the same as the RTL's from flow 1 on. The
+minimum, argmin and end margin of flow 0 come from states below 20671 and do not change
+either.
+
+Mutant 100 holds the load of emission table 1 high, so its pin registers read the table
+in every cycle without a write. A read leaves the macro's contents unchanged. The capture
+register then holds, in every cycle, the word that the pins read two cycles before, at the
+address that the RTL would also have loaded in a cycle with an issue or a port access. The
+emission lanes take the table word only at E1, in the cycle after the capture of their own
+issue's read, and the configuration registers take it only in the cycle after the capture
+of the port's read. In both cycles the word is the RTL's, and the mutant's next capture
+comes one edge later than the use.
+
+Mutant 110 sets ``call_valid`` of engine 1 in the cycle after a cycle in which its
+``call_ready`` was low, also when no call was loaded. ``call_ready`` is low only in the
+cycle after a call of the engine met a signal read of its buffer and went into the hold,
+and a signal read of that buffer comes only once in each 16 cycles, so the extra call is
+accepted in its first cycle. It repeats the last call, with the same buffer, flow and data,
+so the buffer word is written again with the value that it already holds. The next real
+call is loaded on the same edge as in the RTL, and the engine stays busy for one more cycle
+only while its buffer is decoding. The repeated call is never the last call of a well,
+because a final job writes only after its slot has stopped reading that buffer, so it moves
+no buffer out of DECODING.
+
+Assertions of the arguments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rule that these arguments rest on is an assertion in ``tb/invariants.sv``, bound into
+the RTL module that holds its signals. The bench files and ``tb/invariants.sv`` were built
+together with Verilator as signoff builds the bench, and all ten runs passed on the RTL.
+The antecedents held often (in ``workload`` alone 33,287 busy cycles of the decoder, 64
+flow 0 results, 32,768 table uses by the lanes and 364 held calls in each engine, and in
+``registers`` 270 table reads through the port). Each assertion was then seen to fail on
+a broken copy of the RTL:
+
+=========================  ========  =======================================  ==============================
+Assertion                  Mutants   Broken copy                              Runs in which it fails
+=========================  ========  =======================================  ==============================
+``decoder_with_buffer``    12        ``decoder_busy`` tied to 1               all ten
+``first_metrics``          36        initial pattern 65535 in class 0 too     all ten
+``no_flow_zero_record``    36        a final job reads one record more        all but ``workload``, whose
+                                                                              wells are 512 flows long
+``port_table_fresh``       16, 100   table capture one cycle late             ``registers``, ``cfg_reset``
+``lane_table_fresh``       16, 100   table capture one cycle late             the other eight runs
+``held_call_not_last``     110       a call waits for a signal read of any    ``mixed_lengths``,
+                                     buffer                                   ``length_sweep``,
+                                                                              ``traceback_jobs``,
+                                                                              ``random_backpressure``,
+                                                                              ``overflow_and_disable``
+=========================  ========  =======================================  ==============================
+
+``signoff run --only design,bench`` refuses a ``bind`` in a file that ``design.json``
+lists among the bench files. With the checkers at the end of ``tb/basecaller_tb.sv`` its
+design check reported:
+
+.. code-block:: text
+
+   fail bench/inside: 3 places where the bench reaches inside the design: tb/basecaller_tb.sv:1049 bind config_regs, tb/basecaller_tb.sv:1056 bind decoder_core, tb/basecaller_tb.sv:1067 bind traceback_engine
+
+``tb/invariants.sv`` is therefore not listed, and signoff's bench, coverage, gate-level and
+mutant runs do not include it. ``scripts/bench_seeds`` compiles it beside the bench files,
+so every seeded run checks the assertions: ``make bench-seeds`` at 20 or 40 seeds and
+``make bench-seeds-ci`` at two seeds on every landing. ``make verif-selftest`` ties
+``decoder_busy`` to 1 in a copy of the RTL and expects ``decoder_with_buffer`` to fail.
+
+Function checks with the seeded testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same checks were run again once these tests joined the power-up sequence and seeds of
+``tb/README.rst``, with ``signoff run signoff/basecaller.toml --only function,lock``: lock,
+design, bench (14 of 14), coverage, gate-level runs (20 of 20) and mutants passed, with
+27 of 30 caught over all modules and 18 of 20 in control logic, the survivors above, and
+the throughput figures unchanged (125.1 and 107.12 decisions per 1000 cycles), so
+``runs/signoff.csv`` kept its values. ``make bench-seeds`` passed every run at every seed
+with the assertions of ``tb/invariants.sv``.

@@ -414,6 +414,7 @@ module basecaller_tb;
     $display("INFO %0d core_clk cycles, %0d beats in, %0d beats out, %0d register accesses, latency %0d to %0d cfg_clk cycles, up to %0d after a reset",
              cycle, source.accepted, sink.received, master.accesses, master.latency_low, master.latency_high, master.recovery_high);
     $display("INFO %0d held output bursts", sink.bursts);
+    $display("INFO %0d accesses raised once the port was ready", master.settled_accesses);
     if (total_errors() != 0) begin
       $display("BENCH FAIL %s: %0d errors", test, total_errors());
     end else begin
@@ -556,6 +557,18 @@ module basecaller_tb;
     reg_read_shadow(address + 1);
   endtask
 
+  task automatic settled_reads();
+    int first_count;
+    first_count = master.settled_accesses;
+    for (int wait_cycles = 4; wait_cycles < 20; wait_cycles++) begin
+      repeat (wait_cycles) @(posedge cfg_clk);
+      reg_read(INFO, ACS_LANES);
+    end
+    if (master.settled_accesses - first_count != 16) begin
+      fail($sformatf("%0d of 16 reads were raised once the port was ready", master.settled_accesses - first_count));
+    end
+  endtask
+
   task automatic run_registers();
     logic [11:0] unmapped [10] = '{12'h003, 12'h004, 12'h00f, 12'h060, 12'h0ff, 12'h100, 12'h3ff, 12'h800, 12'ha01, 12'hfff};
 
@@ -588,6 +601,9 @@ module basecaller_tb;
 
     table_halves(TABLE_0 + 2 * 37);
     table_halves(TABLE_1 + 2 * 50);
+
+    // requests raised 6 to 21 cycles after the last reg_ack, each acknowledged in its 8th cycle
+    settled_reads();
 
     // enabled and idle
     reg_write(CONTROL, 32'hffff_ffff);
@@ -728,6 +744,34 @@ module basecaller_tb;
     check_shadow(PENALTY, PENALTY + 15);
   endtask
 
+  // core resets in the traceback jobs of two 128-flow wells, each followed by a STATUS read raised
+  // as the reset ends. counted from the last beat, 1500 and 2000 cycles fall in the block and final
+  // job of the first well, 1650 and 2150 in those of the second, all before the first call leaves
+  task automatic cut_tracebacks();
+    int delays [4] = '{1500, 1650, 2000, 2150};
+    logic [31:0] read_data;
+    logic error;
+    logic abandoned;
+    int accepted;
+    foreach (delays[n]) begin
+      accepted = source.accepted;
+      source.append({CASES, "core_reset_4.in"});
+      wait_source(accepted + 64);
+      repeat (delays[n]) @(posedge core_clk);
+      cut_traffic("", 6);
+      master.access(1'b0, STATUS, 32'h0, 1'b1, read_data, error, abandoned);
+      if (read_data !== IDLE || error) begin
+        fail($sformatf("STATUS %08h reg_err %b after a core reset %0d cycles after the last beat, expected %08h",
+                       read_data, error, delays[n], IDLE));
+      end
+      set_enable(1'b1);
+    end
+    set_enable(1'b0);
+    load_config("realistic_low");
+    set_enable(1'b1);
+    stream("core_reset_4");
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] read_data;
     logic error;
@@ -802,6 +846,8 @@ module basecaller_tb;
 
     load_config("realistic_low");
     set_enable(1'b1);
+    wait_streams();
+    cut_tracebacks();
     finish_run(IDLE);
   endtask
 

@@ -38,6 +38,25 @@ module reg_master (
   realtime request_time = 0.0;
   int errors = 0;
 
+  // a request raised from the sixth cycle after the last reg_ack must be acknowledged in its 8th
+  // cycle. the 9th and 10th are for a synchronizer that resolves late, which simulation never models
+  localparam int SETTLED_GAP = 6;
+  localparam int SETTLED_LATENCY = 8;
+  localparam real CORE_PERIOD = 8.47;
+  real core_period = CORE_PERIOD;
+  int ack_cycle = -1000;
+  int settled_accesses = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+  end
+
+  always @(negedge clock) begin
+    if (reg_ack) begin
+      ack_cycle = cfg_cycle;
+    end
+  end
+
   initial begin
     reg_req = 1'b0;
     reg_we = 1'b0;
@@ -104,6 +123,8 @@ module reg_master (
     int core_resets_at_start;
     int cfg_resets_at_start;
     logic bounded;
+    logic settled;
+    int gap;
 
     kind = write ? "write" : "read";
     abandoned = 1'b0;
@@ -126,6 +147,8 @@ module reg_master (
     cfg_resets_at_start = cfg_resets;
     bounded = !immediate && core_reset_n && reset_n && cfg_cycle - cfg_release_cycle > 24 && $realtime - core_release_time > 200.0;
     latency = 0;
+    gap = cfg_cycle - ack_cycle;
+    settled = bounded && gap >= SETTLED_GAP && core_period > 0.99 * CORE_PERIOD && core_period < 1.01 * CORE_PERIOD;
 
     forever begin
       @(posedge clock or negedge reset_n);
@@ -165,6 +188,14 @@ module reg_master (
         $display("BENCH FAIL cycle %0d: %s of %03h acknowledged after %0d cfg_clk cycles, outside %0d to %0d",
                  cycle, kind, address, latency, LATENCY_MIN, LATENCY_MAX);
         errors++;
+      end
+      if (settled) begin
+        settled_accesses++;
+        if (latency != SETTLED_LATENCY) begin
+          $display("BENCH FAIL cycle %0d: %s of %03h raised %0d cfg_clk cycles after the last reg_ack acknowledged in cycle %0d, not %0d",
+                   cycle, kind, address, gap, latency, SETTLED_LATENCY);
+          errors++;
+        end
       end
     end
   endtask

@@ -76,6 +76,11 @@ an ECO stage that repairs the routed database in place, sign-off of the full des
 every stage in the plan's window, the hand-off views with their check, the per-stage
 delay table and the clone record (`doc/integration.rst`), release 1.0.
 
+Closed since release 1.1: the testbench passes from random initial values at 20 seeds
+of every run and 40 of `registers`, `core_reset` and `cfg_reset` (`make bench-seeds`,
+`tb/README.rst`), and mutants 94 and 114 have tests, so 18 of 20 are caught in control
+logic (`runs/mutants.rst`).
+
 Closed for release 1.1: the power record of release 1.0 (run power-1.0), the clock tree
 built below the gates with the tree builder joining only the gates, its review (C1 to C7
 in `doc/design_review.rst`), the workload power of any flow database
@@ -98,15 +103,11 @@ Open, none of them against a limit or goal:
 
 Weaknesses found and not yet answered:
 
-- with random initial values the RTL testbench still stops in assertions of
-  `emission_tables`, `stream_input`, `traceback_engine`, `call_output`, `job_queue`,
-  `acs_lane` and `decoder_core`, and 7 of 40 `registers` seeds fail. The bench holds the
-  resets low from time 0, so Verilator applies no asynchronous reset until the
-  synchronizers see an edge; `well_buffers` and `metric_store` now wait for the first
-  reset;
-- the draw of signoff 1.6d leaves survivors 12, 16 and 36 over all modules and 94, 100,
-  110 and 114 in control logic (`runs/mutants.rst`); 12 and 16 have no port that shows
-  them, and the other five have not been examined and have no new test;
+- survivors 12, 16 and 36 over all modules and 100 and 110 in control logic show at no
+  port; each has a written argument in `runs/mutants.rst`, and the rules that the
+  arguments rest on are assertions in `tb/invariants.sv`. Sign-off's bench refuses a
+  `bind`, so those assertions run only in the seeded runs of `scripts/bench_seeds`, not in
+  sign-off's bench, gate-level or mutant runs;
 - before routing the flow's estimate of long nets came out at least 30% under their
   routed load (`A_DOUT[60]` in route-2, two repair buffers in final-1), which the ECO
   stage then repaired;
@@ -134,6 +135,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | everything to GDS, then `signoff run` with every check the project's own scripts and the views (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make count` | cells and area per unit |
 | `make flow-power POWER_STAGE=cts` | the workload power of the database of a flow stage (`place`, `cts` or `grt`), by part, by tree level, by gated branch and by register activity |
+| `make bench-seeds` | every testbench run from random initial values, at 20 seeds (`registers`, `core_reset` and `cfg_reset` at 40), with the assertions of `tb/invariants.sv`; CI runs two seeds of each (`make bench-seeds-ci`) |
 | `make stages`, `make fanout`, `make check-floorplan`, `make xcheck`, `make lint-lanes`, `make scan-sim` | the project's own checks |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 
