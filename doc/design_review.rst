@@ -3,9 +3,12 @@ Design review
 
 The review of the plan raised the findings R1 to R27 below, and a second review added S1
 to S3. The clock tree of release 1.1 (the specification, Clocking) was reviewed before it
-was built into the release, and added C1 to C7. Every finding is carried by the
-specification. The last column names the
-testbench run (``+test=...``), the check or the run record that covers it.
+was built into the release, and added C1 to C7. The engineering change of release 1.2
+(the specification, Engineering change of release 1.2) was reviewed with the requirements,
+its plan, the RTL patch and the extracted cones, against a trial of the change on the
+routed database, and added E1 to E7. Every finding is carried by the specification. The
+last column names the testbench run (``+test=...``), the check or the run record that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +260,54 @@ testbench run (``+test=...``), the check or the run record that covers it.
      - minor
      - The comment names the run.
      - none
+   * - E1
+     - ``well_completed`` was the carry-in of the 16-bit ripple incrementer, so the
+       ``m_axis_tready`` port path ran through the output handshake, 1.79 mm of wire and
+       the whole chain within one cycle. ``completed_count[15]`` missed setup by 3.41 ns at
+       the slow corner in the trial, and by about 1.0 ns with no wire at all.
+     - serious
+     - The last beat's transfer is registered in ``call_output`` (one flop behind its own
+       gate) and the counter takes that flop, so each half has a whole cycle. COMPLETED
+       changes one edge after the transfer, as the interface specification states.
+     - ECO stage: no new endpoint under the 0.1 ns setup margin before routing; sign-off
+       ``slack`` of ``signoff/basecaller_well_count.toml``
+   * - E2
+     - The sign-off configuration of the change bounded ``cells_added`` and
+       ``nets_rerouted`` at zero, so any change failed its goals.
+     - moderate
+     - The goals are the plan's estimate and half as much again.
+     - sign-off ``goals`` of the change
+   * - E3
+     - The AND of the output handshake was placed 338 um from ``call_output.pop``, whose
+       load rose from 24 to 94 fF, and existing slack fell (``credit_return[0]`` from 2.30
+       to 1.84 ns).
+     - moderate
+     - With E1 the handshake feeds a flop, and the ECO stage times every endpoint on a
+       loaded start net (2,514 of them) before routing. Their worst setup slack after
+       routing is +0.61 ns. The flop is placed between ``call_output`` and the counters,
+       not beside the port.
+     - ECO stage report of touched endpoints (``runs/eco_1_2.rst``), sign-off ``slack``
+   * - E4
+     - The interface gave no outcome for a WELL_COUNT read in the cycle of a count change.
+     - moderate
+     - The interface specification states the sampling edge of a read and the edge at
+       which each count changes, and a row of Where requests meet gives the outcome.
+     - ``well_count`` (reads timed onto a change and one edge before it)
+   * - E5
+     - The plan's cell count left out the branch buffer, leaves by span, balance stages,
+       fanout and tap buffers, and its net count took the cut nets twice.
+     - minor
+     - The plan was recounted from a trial of the change on the routed database.
+     - sign-off ``goals`` of the change
+   * - E6
+     - The branch balance overshot its target by 68 ps and cannot take a stage out. The
+       one-flop branch of ``completion_gate`` ended 139 ps past it.
+     - minor
+     - None. The new registers stay within 500 ps of the mean (-0.10 to +0.24 ns).
+     - sign-off ``clocks`` (port skew) of the change
+   * - E7
+     - The patches, the make targets and the ``well_count`` run were missing.
+     - minor
+     - ``eco/well_count/`` holds both patches, ``make eco-sources`` applies them, and the
+       patched testbench has the run.
+     - sign-off ``design`` and ``bench`` of the change

@@ -107,10 +107,19 @@ sooner waits for the previous handshake to return first. Every access is perform
 core in 7 ``core_clk`` cycles, counted from the first cycle in which the core sees the
 request.
 
+The core sees a request from the second ``core_clk`` edge after the ``cfg_clk`` edge that
+ends the first cycle of the request in which the port is ready, or from the third edge when
+the request synchronizer resolves late. A read of an address below 0x400 takes the
+register's value at its sampling edge, the edge that ends the third of the seven cycles.
+That is the fifth ``core_clk`` edge after the ``cfg_clk`` edge above, or the sixth when the
+synchronizer resolves late.
+
 Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. Bits not listed read as zero and are ignored on write.
+Release 1.2 adds INFO.REVISION and WELL_COUNT. In release 1.1 INFO.REVISION reads 0 and
+address 0x003 is not in the map.
 
 ===========  ==================  ======  ===========================================================
 Address      Name                Access  Contents
@@ -118,7 +127,8 @@ Address      Name                Access  Contents
 0x000        CONTROL             RW      bit 0 ENABLE: 1 accepts wells on ``s_axis``
 0x001        STATUS              RO/W1C  bit 0 IDLE, bit 1 OVERFLOW (write 1 to clear),
                                          bit 2 PARTIAL (a buffer holds part of a well)
-0x002        INFO                RO      bits 3:0 ``ACS_LANES``
+0x002        INFO                RO      bits 3:0 ``ACS_LANES``, bits 7:4 REVISION (1 from release 1.2)
+0x003        WELL_COUNT          RO      from release 1.2: bits 15:0 COMPLETED, bits 31:16 TRUNCATED
 0x010-0x01F  PENALTY[0..15]      RW*     bits 11:0 penalty ``i``
 0x020-0x03F  FLOW_ORDER[0..31]   RW*     bits 1:0 nucleotide of flow order entry ``j``
 0x040-0x05F  PHRED[0..31]        RW*     bits 5:0 quality for margin ``m``
@@ -133,8 +143,8 @@ of table ``k``) and half 1 bits 63:32 (phase class ``2k + 1``), each as
 Access rules
 ~~~~~~~~~~~~
 
-* CONTROL, STATUS and INFO can be accessed at any time.
-* A write to INFO, and any access to an address not in the map, is refused.
+* CONTROL, STATUS, INFO and WELL_COUNT (from release 1.2) can be accessed at any time.
+* A write to INFO or WELL_COUNT, and any access to an address not in the map, is refused.
 * The registers marked RW* can be accessed only while CONTROL.ENABLE is 0 and STATUS.IDLE
   is 1. Any other access to them is refused.
 * A refused access has no effect, returns ``reg_err`` = 1 and ``reg_rdata`` = 0.
@@ -151,6 +161,17 @@ accepted in the cycle in which the write takes effect is kept. Wells already who
 decoded and drained with the configuration in force. A partly filled buffer is kept, and
 its well continues to fill once ENABLE is set again and is then decoded with the
 configuration in force at that time.
+
+Well counts
+~~~~~~~~~~~
+
+From release 1.2, WELL_COUNT holds two counts of the wells since the last core reset, each
+modulo 65,536. COMPLETED counts a well at the ``core_clk`` edge after the one at which its
+beat with ``m_axis_tlast`` is transferred. TRUNCATED counts a well that the 128-beat rule
+closes, at the second edge after the one at which its 128th beat is transferred on
+``s_axis``. That is the edge at which the well sets STATUS.OVERFLOW. COMPLETED also counts
+a truncated well once its last beat has been transferred, because such a well is decoded
+and drained like any other.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -169,6 +190,9 @@ a call write and a signal read on one buffer            the read first, the call
 a ring write and a traceback read on one ring           the write first
 a drain finishing and a new well needing a buffer       the buffer is free in the cycle after
                                                         its last drain read
+a WELL_COUNT count changing at the sampling edge of a   the read returns the count before the
+WELL_COUNT read (from release 1.2)                      change, so it includes that well only if
+                                                        the edge that counts it comes earlier
 ======================================================  ===========================================
 
 Resets
@@ -179,6 +203,7 @@ Resets
 
 A core reset clears the decoder, every buffer's state, both streams and every
 configuration register (ENABLE 0, penalties, flow order and Phred table 0, OVERFLOW 0).
+From release 1.2 it also clears both counts of WELL_COUNT.
 Wells in the block are lost, including a partly filled one. While it is asserted
 ``s_axis_tready`` and ``m_axis_tvalid`` are low. The source and the sink of both streams
 must be reset with it, because a well cut by the reset is not resumed.
@@ -197,15 +222,17 @@ that begins after the first ``cfg_clk`` edge that follows its ``reg_ack``.
 ``cfg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~
 
-A cfg reset clears only the ``cfg_clk`` side of the register port. ``reg_ack`` is low
-while it is asserted. A request in flight is abandoned: the core completes it or not, and
-no acknowledge is given for it. After the reset the port starts no new request until its
-synchronized acknowledge has read low for 8 consecutive ``cfg_clk`` cycles, so a late
-acknowledge of the abandoned request is never taken for a new one. A request raised in the
-first cycle after the reset is held and performed after that wait. The reset reaches the
-port through two ``cfg_clk`` stages and the synchronized acknowledge reads high for two
-more cycles, so the wait ends in the 12th cycle after the reset at the earliest, and such
-a request is acknowledged no sooner than its 20th cycle.
+A cfg reset clears only the ``cfg_clk`` side of the register port. It changes no register
+apart from a write in flight (below), and the counts of WELL_COUNT keep their values and
+go on counting through it (from release 1.2). ``reg_ack`` is low while it is asserted. A
+request in flight is abandoned: the core completes it or not, and no acknowledge is given
+for it. After the reset the port starts no new request until its synchronized acknowledge
+has read low for 8 consecutive ``cfg_clk`` cycles, so a late acknowledge of the abandoned
+request is never taken for a new one. A request raised in the first cycle after the reset
+is held and performed after that wait. The reset reaches the port through two ``cfg_clk``
+stages and the synchronized acknowledge reads high for two more cycles, so the wait ends
+in the 12th cycle after the reset at the earliest, and such a request is acknowledged no
+sooner than its 20th cycle.
 
 Test mode
 ~~~~~~~~~

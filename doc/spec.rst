@@ -660,3 +660,101 @@ while any job is queued or running or a call has not been taken.
 in ``read_data`` from ``n + 3``. ``buffers_busy`` (a buffer is waiting, decoding, complete
 or draining) and ``output_empty`` (no beat in the output path) go to ``config_regs`` for the
 idle status.
+
+Engineering change of release 1.2
+---------------------------------
+
+Release 1.2 adds the register WELL_COUNT and the INFO field REVISION (the interface
+specification, Register map). It is made on the routed database of release 1.1, which is
+neither placed nor routed again. The RTL of release 1.1 stays as it is, so that ``make``
+still rebuilds that database, and the change is kept as patches in ``eco/well_count/``
+that ``make`` applies to a copy.
+
+RTL
+~~~
+
+``call_output`` registers the transfer of a well's last beat in ``well_completed``, one
+flop behind its own gate ``completion_gate``, whose enable is ``m_axis_tvalid &
+m_axis_tlast`` or the flop itself. ``config_regs`` gains two 16-bit counters,
+``completed_count`` and ``truncated_count``, behind a clock gate ``count_gate`` whose
+enable is ``well_completed | overflow_set``, the second being the one-cycle pulse that
+already sets STATUS.OVERFLOW. The port path thus ends at ``well_completed``, and the
+1.8 mm to the counters and their incrementers start at a flop. Both counters and the flop
+are cleared by the core reset. The read of address 0x003 is selected by ``stage[1] &
+in_well_count & ~access_write``, since the address is held through the access, so no
+strobe register is added. INFO gains the constant REVISION in bits 7:4, and a write to
+0x003 is refused as a write to INFO is.
+
+Cones that change
+~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the flow's own script. ``scripts/eco_cones.py``
+evaluates both netlists on 24,576 random vectors of several densities, with registers,
+macro outputs and inputs as shared variables, and compares every register input, clock
+gate input, macro input and output. Only these differ:
+
+======================================  =====================================================
+Endpoint                                Change
+======================================  =====================================================
+``access_read_data[31:0]`` (D)          OR of the count bits under the WELL_COUNT select;
+                                        bit 4 also takes REVISION under the INFO strobe
+``access_error`` (D)                    address 0x003 is mapped for a read
+counters and ``well_completed`` (D)     new, 33 flops
+``count_gate``, ``completion_gate``     new
+======================================  =====================================================
+
+Every other endpoint of the patched netlist equals one of the routed database. Where a
+changed endpoint's new function is one gate on its old one, that gate is added and the
+routed input cone is kept: the D pin is cut from its net, which becomes an input of the
+new gate (31 ``sg13g2_a21o_1``) whose output joins the pin. Otherwise the script walks the
+patched cone back to the first nets that equal nets of the database and copies only the
+gates above them. Bit 4 is rebuilt so, because the one-gate forms found for it would load
+``decoder_core.tables.select_copy[0].select_bit``, which already drives 22 loads against
+the specification's 24. No new gate loads a register that drives more than 20.
+
+Cells, places and clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell is placed in free sites at the weighted mean of the pins that it connects
+to, with the nets of paths that miss the setup margin weighted more. The read select sits
+among the read data flops in the south of the middle band and the counters between them
+and ``config_regs``. Cells of the database keep their places. Fill gives way where a new
+cell needs its sites and is put back, with its own name, everywhere else.
+
+Each new gate takes its clock from the tree net that feeds the nearest clock gate of its
+module, or of any module where its own are over 200 um away. Its branch is built as
+``flow/clock_branches.tcl`` builds the others: a root buffer beside the gate, branch
+buffers and leaf buffers of at most eight flops within 150 um, sized to load, and
+balance stages to the arrival that 85% of the clock's registers reach, with clock-pin
+slew within 150 ps at the typical corner. The counters and ``well_completed`` take port
+paths, so they must be clocked within 500 ps of the mean arrival of ``core_clk``.
+
+The 33 new flops join the ``core_clk`` chain whose flops lie nearest to them. The chain is
+cut between two of its flops, and the new flops are inserted in placement order.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Only the nets whose pins changed are routed again: the new nets, the clock nets of the
+new branches, the cut nets, the nets that gain loads and the two nets of the cut chain.
+Setup and hold are repaired on the new and loaded paths only, to the flow's margins
+(0.1 ns of setup and 0.15 ns of hold before routing, 0.03 ns of hold on the routed
+database). Release 1.1 kept +0.05 ns of hold at the fast corner elsewhere, so a repair of
+the whole design to 0.15 ns would rewrite it.
+
+=====================  ======  =====================================================
+Cells added            Count   Kind
+=====================  ======  =====================================================
+logic                  151     the cones, with 31 ``sg13g2_a21o_1``
+registers              33      ``sg13g2_sdfrbpq_1``, the flow's scan flop
+clock gates            2       ``sg13g2_slgcp_1``
+clock buffers          18      roots, branch and leaf buffers and balance stages
+repair                 about   tap buffers on the reset and scan-enable trees,
+                       25      buffers for the fanout limit, delay cells, antenna
+                               diodes
+=====================  ======  =====================================================
+
+A trial of the change on the routed database, with bit 4 still loading that register,
+added 220 cells and routed 287 nets again. The plan expects about 230 cells added and
+300 nets rerouted, and the sign-off configuration ``signoff/basecaller_well_count.toml``
+holds both to their estimate and half as much again (345 and 450).

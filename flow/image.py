@@ -1,4 +1,4 @@
-"""usage: FLOW_LEFS="..." klayout -b -r flow/image.py -rd def=DEF -rd png=PNG"""
+"""usage: FLOW_LEFS="..." klayout -b -r flow/image.py -rd def=DEF -rd png=PNG [-rd marked=NAMES]"""
 
 import os
 import re
@@ -12,6 +12,7 @@ COLOURS = {
     "PLACEMENT_BLK": 0x7f7f7f,
     "Metal5": 0x2f6fdf,
     "TopMetal1": 0xdf9f2f,
+    "marked": 0xd01010,
 }
 SETTINGS = {
     "background-color": "#ffffff",
@@ -27,6 +28,7 @@ options.lefdef_config.lef_files = lefs
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.produce_labels = False
 options.lefdef_config.produce_lef_labels = False
+options.lefdef_config.instance_property_name = "NAME"
 
 view = lay.LayoutView()
 def_path = globals()["def"]
@@ -46,6 +48,23 @@ for instance in top.each_inst():
     name = instance.cell.name
     if name in sizes and not name.startswith("RM_"):
         top.shapes(cells).insert(instance.dcplx_trans * db.DBox(0, 0, *sizes[name]))
+
+# instances named one per line in the file given as marked, drawn as 12 um squares so
+# that single cells show at the picture's scale
+marked_names = set()
+if "marked" in globals():
+    marked_names = set(open(globals()["marked"]).read().split())
+if marked_names:
+    marked = layout.layer(db.LayerInfo("marked"))
+    found = 0
+    for instance in top.each_inst():
+        name = instance.property("NAME") or ""
+        if name in marked_names and instance.cell.name in sizes:
+            centre = (instance.dcplx_trans * db.DBox(0, 0, *sizes[instance.cell.name])).center()
+            top.shapes(marked).insert(db.DBox(centre.x - 6, centre.y - 6, centre.x + 6, centre.y + 6))
+            found += 1
+    if found == 0:
+        raise SystemExit(f"image: none of the {len(marked_names)} marked instances is in the layout")
 view.add_missing_layers()
 
 # layers

@@ -1,5 +1,5 @@
 import random
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 STATES = 32
 LENGTHS = 8
@@ -12,11 +12,23 @@ METRIC_MAX = 0xFFFF
 MARGIN_MAX = 31
 INITIAL_OTHER = 0xFFFF
 
+REG_CONTROL = 0x000
+REG_STATUS = 0x001
+REG_INFO = 0x002
+REG_WELL_COUNT = 0x003
 REG_PENALTY = 0x010
 REG_FLOW_ORDER = 0x020
 REG_PHRED = 0x040
 REG_TABLE = 0x400
 REG_TABLE_STRIDE = 0x200
+
+STATUS_IDLE = 0x1
+STATUS_OVERFLOW = 0x2
+STATUS_PARTIAL = 0x4
+COUNT_MODULUS = 1 << 16
+
+# revision 0 is release 1.1, revision 1 is release 1.2 (INFO.REVISION and WELL_COUNT)
+REVISIONS = (0, 1)
 
 
 @dataclass
@@ -347,3 +359,128 @@ def random_config(rng: random.Random) -> Config:
 def random_signals(rng: random.Random, flow_count: int) -> list[int]:
     return [max(-0x8000, min(0x7FFF, 256 * rng.choice([0, 0, 0, 1, 1, 2, 3, 7]) + rng.randint(-200, 200)))
             for _ in range(flow_count)]
+
+
+# register map
+
+FIELDS = (
+    (REG_PENALTY, 16, 0xFFF),
+    (REG_FLOW_ORDER, 32, 0x3),
+    (REG_PHRED, 32, 0x3F),
+    (REG_TABLE, 2 * REG_TABLE_STRIDE, 0xFFFFFFFF),
+)
+
+
+def field_mask(address: int) -> int | None:
+    """Mask of a configuration register, None for any other address."""
+    for base, count, mask in FIELDS:
+        if base <= address < base + count:
+            return mask
+    return None
+
+
+@dataclass
+class Registers:
+    """Register map seen at the port, one core_clk edge at a time.
+
+    INFO.REVISION and WELL_COUNT exist from revision 1 (release 1.2).
+    """
+    revision: int = 0
+    lanes: int = 4
+    enable: int = 0
+    overflow: int = 0
+    completed: int = 0
+    truncated: int = 0
+    fields: dict[int, int] = field(init=False, default_factory=dict)
+
+    def __post_init__(self):
+        if self.revision not in REVISIONS:
+            raise ValueError(f"revision {self.revision} is not one of {REVISIONS}")
+        if self.lanes not in (2, 4):
+            raise ValueError(f"ACS_LANES {self.lanes} is not 2 or 4")
+        self.clear_fields()
+
+    def clear_fields(self):
+        # emission-table entries are undefined until written, every other field reads zero
+        self.fields = {address: 0 for base, count, _ in FIELDS[:3] for address in range(base, base + count)}
+
+    def mapped(self, address: int) -> bool:
+        if field_mask(address) is not None:
+            return True
+        if address == REG_WELL_COUNT:
+            return self.revision >= 1
+        return address in (REG_CONTROL, REG_STATUS, REG_INFO)
+
+    def refused(self, address: int, write: bool, idle: bool = True) -> bool:
+        if not self.mapped(address):
+            return True
+        if field_mask(address) is not None:
+            return bool(self.enable) or not idle
+        return write and address in (REG_INFO, REG_WELL_COUNT)
+
+    def value(self, address: int, idle: bool = True, partial: bool = False) -> int | None:
+        """Read value of a mapped address, None for a table entry not written since a core reset."""
+        if address == REG_CONTROL:
+            return self.enable
+        if address == REG_STATUS:
+            return ((STATUS_PARTIAL if partial else 0) | (STATUS_OVERFLOW if self.overflow else 0)
+                    | (STATUS_IDLE if idle else 0))
+        if address == REG_INFO:
+            return (self.revision << 4) | self.lanes
+        if address == REG_WELL_COUNT:
+            return (self.truncated << 16) | self.completed
+        return self.fields.get(address)
+
+    def edge(self, access=None, completed: int = 0, truncated: int = 0,
+             idle: bool = True, partial: bool = False) -> tuple[int | None, bool]:
+        """One core_clk edge: an access sampled at it and the wells counted at it.
+
+        access is (write, address, data) or None. Returns (read data, error), with
+        zero for a write or a refused access. An OVERFLOW set at the edge wins over a
+        clear written at the same edge.
+        """
+        read_data, error = 0, False
+        if access is not None:
+            write, address, data = access
+            if self.refused(address, write, idle):
+                error = True
+            elif write:
+                self.apply_write(address, data)
+            else:
+                read_data = self.value(address, idle, partial)
+        if self.revision >= 1:
+            self.completed = (self.completed + completed) % COUNT_MODULUS
+            self.truncated = (self.truncated + truncated) % COUNT_MODULUS
+        if truncated:
+            self.overflow = 1
+        return read_data, error
+
+    def apply_write(self, address: int, data: int):
+        if address == REG_CONTROL:
+            self.enable = data & 1
+        elif address == REG_STATUS:
+            if data & STATUS_OVERFLOW:
+                self.overflow = 0
+        else:
+            self.fields[address] = data & field_mask(address)
+
+    def read(self, address: int, idle: bool = True, partial: bool = False) -> tuple[int | None, bool]:
+        return self.edge((False, address, 0), idle=idle, partial=partial)
+
+    def write(self, address: int, data: int, idle: bool = True) -> bool:
+        return self.edge((True, address, data), idle=idle)[1]
+
+    def count_stream(self, beats: list[tuple[int, bool]]):
+        """Counts after a run of accepted s_axis beats has been decoded and drained."""
+        wells, overflows = wells_from_beats(beats)
+        self.edge(completed=len(wells), truncated=overflows)
+
+    def core_reset(self):
+        self.enable = 0
+        self.overflow = 0
+        self.completed = 0
+        self.truncated = 0
+        self.clear_fields()
+
+    def cfg_reset(self):
+        """A cfg reset clears only the cfg_clk side of the port, so no register changes."""

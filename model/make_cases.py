@@ -155,9 +155,9 @@ class Stream:
     def well(self, signals, config, pause_at=None):
         self.add_beats(beats_of(signals, pause_at), config)
 
-    def overflow_well(self, rng, config, extra, pause=False, limited=True):
+    def overflow_well(self, rng, config, extra, pause=False, limited=True, pause_at=None):
         # 128 beats without TLAST, then `extra` beats that are dropped, the last one with TLAST
-        beats = beats_of(realistic_signals(rng, 512), 0 if pause else None)
+        beats = beats_of(realistic_signals(rng, 512), 0 if pause else pause_at)
         beats[-1][1] = False
         for n in range(extra):
             beats.append([rng.getrandbits(64), n == extra - 1, False])
@@ -316,6 +316,37 @@ def main():
     for length in [128, 100, 64, 4, 128, 32, 128, 100, 128, 64, 128, 128]:
         stream.well(realistic_signals(rng, length), realistic)
     stream.write("cfg_reset")
+
+    # well counts of release 1.2. the first stream is cut by a core reset before its overflow
+    # well is read out, so it runs on the two low table bands. the second pauses before the
+    # 128th beat of its first two overflow wells, which the bench then times to a read
+    rng = random.Random(11)
+    stream = Stream(bands=2)
+    for length in [4, 32, 64]:
+        stream.well(realistic_signals(rng, length), realistic)
+    stream.overflow_well(rng, realistic, 2, limited=False)
+    for length in [100, 64, 100, 4, 64]:
+        stream.well(realistic_signals(rng, length), realistic)
+    stream.write("well_count_1")
+    stream = Stream()
+    for length in [4, 16, 8, 36, 4, 100, 12, 4]:
+        stream.well(realistic_signals(rng, length), realistic)
+    stream.overflow_well(rng, realistic, 1, pause_at=127)
+    for length in [8, 4, 64, 20, 4]:
+        stream.well(realistic_signals(rng, length), realistic)
+    stream.overflow_well(rng, realistic, 5, pause_at=127)
+    for length in [512, 4, 28, 8, 4, 48, 96, 4]:
+        stream.well(realistic_signals(rng, length), realistic)
+    stream.overflow_well(rng, realistic, 1)
+    for length in [12, 4, 32, 4, 8, 72]:
+        stream.well(realistic_signals(rng, length), realistic)
+    stream.overflow_well(rng, realistic, 3)
+    for length in [4, 128, 8, 16, 4, 40, 4, 24, 4, 12, 8, 4]:
+        stream.well(realistic_signals(rng, length), realistic)
+    stream.overflow_well(rng, realistic, 2)
+    for length in [4, 20, 8, 4, 56, 4]:
+        stream.well(realistic_signals(rng, length), realistic)
+    stream.write("well_count_2")
 
 
 if __name__ == "__main__":
