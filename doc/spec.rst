@@ -706,11 +706,13 @@ counters and ``well_completed`` (D)     new, 33 flops
 Every other endpoint of the patched netlist equals one of the routed database. Where a
 changed endpoint's new function is one gate on its old one, that gate is added and the
 routed input cone is kept: the D pin is cut from its net, which becomes an input of the
-new gate (31 ``sg13g2_a21o_1``) whose output joins the pin. Otherwise the script walks the
+new gate (31 ``sg13g2_a21o_1``) whose output joins the pin. Bit 4 takes two gates, an
+``sg13g2_a21o_1`` for its count bit and an ``sg13g2_or2_1`` for the INFO strobe, because the
+one-gate forms found for it would load ``decoder_core.tables.select_copy[0].select_bit``,
+which already drives 22 loads against the specification's 24. No new gate loads a
+register that drives more than 20. For the new registers and gates the script walks the
 patched cone back to the first nets that equal nets of the database and copies only the
-gates above them. Bit 4 is rebuilt so, because the one-gate forms found for it would load
-``decoder_core.tables.select_copy[0].select_bit``, which already drives 22 loads against
-the specification's 24. No new gate loads a register that drives more than 20.
+gates above them. 47 nets of the database gain loads.
 
 Cells, places and clock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,7 +747,7 @@ the whole design to 0.15 ns would rewrite it.
 =====================  ======  =====================================================
 Cells added            Count   Kind
 =====================  ======  =====================================================
-logic                  151     the cones, with 31 ``sg13g2_a21o_1``
+logic                  132     the cones, with 32 ``sg13g2_a21o_1``
 registers              33      ``sg13g2_sdfrbpq_1``, the flow's scan flop
 clock gates            2       ``sg13g2_slgcp_1``
 clock buffers          18      roots, branch and leaf buffers and balance stages
@@ -755,6 +757,6 @@ repair                 about   tap buffers on the reset and scan-enable trees,
 =====================  ======  =====================================================
 
 A trial of the change on the routed database, with bit 4 still loading that register,
-added 220 cells and routed 287 nets again. The plan expects about 230 cells added and
+added 220 cells and routed 287 nets again. The plan expects about 210 cells added and
 300 nets rerouted, and the sign-off configuration ``signoff/basecaller_well_count.toml``
-holds both to their estimate and half as much again (345 and 450).
+holds both to their estimate and half as much again (315 and 450).

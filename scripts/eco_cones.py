@@ -510,19 +510,26 @@ class Extraction:
         plan = min((plan for plan in plans if np.array_equal(function(plan), row) and cost(plan) < CROWDED),
                    key=cost, default=None)
         if plan is None and not removed.any():
-            # two gates: an and-or of one pair, then an or of the terms that it leaves
-            for first in plans:
-                if first[0] != 'sg13g2_a21o_1' or cost(first) >= CROWDED or (function(first) & ~row).any():
+            # two gates: an and-or of one pair on the old function, then an or with one term
+            inside = np.flatnonzero(~(rows & ~row).any(axis=1))
+            terms = inside[np.argsort(-ones(rows[inside] & added), kind='stable')[:16]].tolist()
+            for t in terms:
+                if not (rows[t] & added).any() or self.trial([candidates[t]]) >= CROWDED:
                     continue
-                rest = self.cover(OR_GATES, row & ~function(first), rows, candidates, ~row)
-                if rest and self.trial(rest[0][1][1:]) < CROWDED:
+                rest = added & ~rows[t]
+                firsts = self.pairs('sg13g2_a21o_1', rest, rows, candidates,
+                                    lambda s: ~((rows & s & ~row) | (rest & ~rows)).any(axis=1),
+                                    lambda s, x: [s, x, OLD])
+                firsts = [first for first in firsts if cost(first) < CROWDED
+                          and np.array_equal(function(first) | rows[t], row)]
+                if firsts:
+                    first = min(firsts, key=cost)
                     inputs = [old if term is OLD else self.reference(term) for term in first[1]]
                     middle = self.new(('rectify', net))
                     self.add(first[0], inputs, middle)
                     self.resolved[net] = self.new(net)
-                    self.add(rest[0][0], [middle] + [self.reference(term) for term in rest[0][1][1:]],
-                             self.resolved[net])
-                    self.rectified.append(f'{key}: {first[0]} and {rest[0][0]} on {old[6:]}')
+                    self.add('sg13g2_or2_1', [middle, self.reference(candidates[t])], self.resolved[net])
+                    self.rectified.append(f'{key}: {first[0]} and sg13g2_or2_1 on {old[6:]}')
                     return self.resolved[net]
         if plan is None:
             return self.resolve(net)

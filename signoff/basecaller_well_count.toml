@@ -59,7 +59,7 @@ max = 10.0
 
 [[goal]]
 figure = "cells_added"
-max = 345
+max = 315
 
 [[goal]]
 figure = "nets_rerouted"
