@@ -427,3 +427,12 @@ eco-checks: eco-finish
 	$(MAKE) --no-print-directory views-check views-selftest VIEWS=$(ECO_VIEWS) VIEWS_RESULTS=$(ECO_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory eco-selftest || status=1; \
 	exit $$status
+
+# the layout picture of the changed database with the new cells marked
+.PHONY: eco-image
+eco-image: eco-finish
+	START=$(ECO_START) FINAL=$(ECO_ODB) OUT=$(ECO_REPORTS)/new_cells.txt \
+	  openroad -exit -no_splash $(ECO_DIR)/new_cells.tcl
+	FLOW_LEFS="$(PLATFORM_LEFS) $(ADDITIONAL_LEFS)" klayout -b -r flow/image.py -rd def=$(ECO_RESULTS)/6_final.def \
+	  -rd png=$(ECO_REPORTS)/eco_1_2.png -rd marked=$(ECO_REPORTS)/new_cells.txt
+
