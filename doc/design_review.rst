@@ -283,9 +283,9 @@ covers it.
        to 1.84 ns).
      - moderate
      - With E1 the handshake feeds a flop, and the ECO stage times every endpoint on a
-       loaded start net (2,514 of them) before routing. Their worst setup slack after
-       routing is +0.61 ns. The flop is placed between ``call_output`` and the counters,
-       not beside the port.
+       loaded start net (2,203 in run final-6) before routing. The worst setup slack of
+       the 2,373 touched endpoints after routing is +0.60 ns. The flop is placed between
+       ``call_output`` and the counters, not beside the port.
      - ECO stage report of touched endpoints (``runs/eco_1_2.rst``), sign-off ``slack``
    * - E4
      - The interface gave no outcome for a WELL_COUNT read in the cycle of a count change.
@@ -301,9 +301,9 @@ covers it.
      - sign-off ``goals`` of the change
    * - E6
      - The branch balance overshot its target by 68 ps and cannot take a stage out. The
-       one-flop branch of ``completion_gate`` ended 139 ps past it.
+       one-flop branch of ``completion_gate`` ended 111 ps past it in run final-6.
      - minor
-     - None. The new registers stay within 500 ps of the mean (-0.10 to +0.24 ns).
+     - None. The new registers stay within 500 ps of the mean (-0.089 to +0.188 ns).
      - sign-off ``clocks`` (port skew) of the change
    * - E7
      - The patches, the make targets and the ``well_count`` run were missing.

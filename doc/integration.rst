@@ -5,6 +5,18 @@ The ``basecaller`` macro is a flat hard block with eight SRAMs, placed four time
 chip. This document gives what the chip needs to place, connect, time and power it. The
 ports and their behaviour are in the interface specification.
 
+The signed-off database of release 1.2 is that of run final-6 in the flow variant
+``well_count``: release 1.1's routed database with the engineering change of release 1.2
+(``runs/eco_1_2.rst``). Nothing changed at the ports: the names, directions, pin shapes,
+layers, positions and order along each edge, the outline, the supply pins and every cell
+of release 1.1 are where they were, as sign-off's ``frozen`` check confirmed. Timing at
+the ports moved by at most a few picoseconds: setup +0.391 ns and hold +0.049 ns at the
+block's worst paths, the same port budgets, and the counters that take ``m_axis_tready``
+within 188 ps of the mean clock arrival. The workload power rose from 25.43 to 25.45 mW
+and the clock network's from 6.31 to 6.32 mW. The register map gains WELL_COUNT and
+INFO.REVISION (the interface specification). The figures below that name final-5 hold for
+release 1.2 too, except where this paragraph gives its own.
+
 The signed-off database of release 1.1 is that of run final-5 at commit 2999b78
 (``runs/power_1_1.rst``), built by ``make signoff`` from an empty build folder in a clean
 checkout. Its clock tree differs from release 1.0's (run final-4 at commit b73caf3,
@@ -370,7 +382,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final database into
-``build/flow/views``, and then checks them. ``flow/views.mk`` holds the rules, and in runs
+``build/flow/views``, and then checks them. The views of release 1.2 are written from the
+changed database into ``build/flow/views_well_count`` by ``make eco-checks``, which
+``make signoff`` runs. Their check passed in run final-6 with a worst difference of
+2.58 ps against the changed block. ``flow/views.mk`` holds the rules, and in runs
 final-3 and final-5 ``make signoff`` ran them as ``make views-check views-selftest``.
 Release 1.1 changes no view's name, form or pin. Its timing models carry the latency of
 the new clock tree (Clocks and resets), and final-5's check passed with a worst

@@ -352,3 +352,14 @@ design, bench (14 of 14), coverage, gate-level runs (20 of 20) and mutants passe
 the throughput figures unchanged (125.1 and 107.12 decisions per 1000 cycles), so
 ``runs/signoff.csv`` kept its values. ``make bench-seeds`` passed every run at every seed
 with the assertions of ``tb/invariants.sv``.
+
+Patched design of release 1.2
+-----------------------------
+
+``signoff/basecaller_well_count.toml`` draws the mutants from the patched RTL of release
+1.2 and runs the eleven runs of the patched testbench on each. In run final-6 it caught 27
+of 30 over all modules (5 proved equivalent, 2 set aside) and 18 of 20 in control logic (3
+proved equivalent, 2 set aside), with the survivors 12, 16, 36, 100 and 110 of the draw
+above, and coverage reached 99.2% of lines and 98.8% of branches. No mutant fell in the
+lines that the change adds. CI runs this draw on every landing (``make eco-function``), and
+the draw of release 1.1's locked RTL runs in ``make signoff``.

@@ -200,3 +200,43 @@ standard-cell area without macros.
      - 0 (sign-off)
      - 794,029
      - ``power_1_1.rst``, ``doc/release.rst``
+   * - eco-trial-1
+     - working tree, first patch
+     - ECO stage, routed
+     - -1.875 (ECO stage, a counter D)
+     - not measured
+     - not measured
+     - 0
+     - 0 (router)
+     - not measured
+     - ``eco_1_2.rst``
+   * - eco-trial-2
+     - working tree, second patch
+     - ECO stage, finish, sign-off without DRC
+     - +0.389 (sign-off)
+     - 0
+     - +0.049 (sign-off, fast corner)
+     - 0
+     - not finished
+     - not measured
+     - ``eco_1_2.rst``
+   * - final-6
+     - 0ce2d16 (release 1.1's database rebuilt, change applied)
+     - ``make signoff`` of both configurations
+     - +0.391 (sign-off, change); +0.392 (release 1.1)
+     - 0
+     - +0.049 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off)
+     - 797,946 (change); 794,029 (release 1.1)
+     - ``eco_1_2.rst``, ``signoff.csv``
+   * - release-3
+     - 0cf310b, database of final-6
+     - ``signoff run --release`` of the change
+     - +0.391 (sign-off)
+     - 0
+     - +0.049 (sign-off, fast corner)
+     - 0
+     - 0 (sign-off)
+     - 797,946
+     - ``eco_1_2.rst``, ``doc/release.rst``
