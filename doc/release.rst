@@ -1,3 +1,47 @@
+Release 1.2
+===========
+
+Release 1.2 adds the register WELL_COUNT at address 0x003, with the wells whose last call
+beat has been transferred and the wells closed by the 128-beat rule since the last core
+reset, and the field REVISION (1) in bits 7:4 of INFO. Firmware can read both counts at
+any time without stopping traffic (the interface specification, Register map and Well
+counts). Nothing changes at the ports, the pins, the outline or the placement of release
+1.1's cells: the change is an engineering change on release 1.1's routed database, which
+is neither placed nor routed again (the specification, Engineering change of release
+1.2). Release 1.1 stays buildable, and ``signoff/basecaller.toml`` still signs it off.
+
+Release 1.2 of ``basecaller`` is the commit that names it in the README. Its design,
+flow and sign-off files are those of commit 0cf310b, at which the release run ran, and
+the commits after 0cf310b change only documents.
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` (run final-6) built release 1.1's
+database from an empty build folder in a clean checkout, identical to final-5's, applied
+the change in the flow variant ``well_count`` and ended in SIGNOFF PASS for both
+configurations, with the project's own checks passing on both databases.
+``signoff run signoff/basecaller_well_count.toml --release`` on the changed database at
+commit 0cf310b (run release-3) ended in SIGNOFF PASS with 31 checks, among them
+``frozen`` and the four goals, the record within 2% (17 of 17) and nothing pending. ``runs/eco_1_2.rst`` records the change.
+
+=====================================  ==================================================
+Figure (run final-6)                   Value
+=====================================  ==================================================
+Clock                                  ``core_clk`` 8.47 ns (118 MHz), ``cfg_clk`` 20 ns
+Setup slack, ``func``                  +0.391 ns slow, +1.832 typical, +2.140 fast
+Hold slack, ``func``                   +0.049 ns fast, +0.124 typical, +0.221 slow
+Throughput                             125.1 decisions per 1000 cycles
+Outline                                2060.80 x 1288.00 um, unchanged
+Cells                                  202 added to release 1.1's database, none moved
+                                       or removed, 379 nets routed again
+Static drop                            0.065% on VDD, 0.080% on VSS (3% allowed)
+Power, workload at typical             25.45 mW, 6.32 mW of it in the clock network
+DRC, LVS, antennas                     clean
+=====================================  ==================================================
+
+Nothing is open against the specification's limits or the goals of the release. The
+release run's DRC left out the kit's extra rules, which the DRC of final-6 ran (862 rules,
+no marker), and neither checked density. The hand-off views of release 1.2 keep the names
+and form of release 1.1's and are built by ``make eco-checks`` into
+``build/flow/views_well_count``. The weaknesses that remain are listed in the README.
+
 Release 1.1
 ===========
 

@@ -27,8 +27,9 @@ both power goals) and `signoff/basecaller_well_count.toml` on the changed databa
 checks, the `[frozen]` check and all four goals of the change). The project's own
 scripts passed on both databases. The build folder's base flow had been run by `make
 finish` at commit 2057257, whose flow inputs are the same, and a first `make signoff` at
-ce7a56c stopped in the ECO stage (`runs/eco_1_2.rst`). The release run is recorded in
-`doc/release.rst`. `signoff/pending` is empty, and `runs/signoff.csv` holds the figures
+ce7a56c stopped in the ECO stage (`runs/eco_1_2.rst`). `signoff run signoff/basecaller_well_count.toml --release` on that database at commit
+0cf310b (run release-3) then ended in SIGNOFF PASS with 31 checks and nothing pending,
+and `doc/release.rst` records all three releases. `signoff/pending` is empty, and `runs/signoff.csv` holds the figures
 of final-6 for both configurations.
 
 Release 1.1 is commit 8813ac2 (runs final-5 and release-2, `runs/power_1_1.rst`), and
@@ -90,7 +91,8 @@ every run and 40 of `registers`, `core_reset` and `cfg_reset` (`make bench-seeds
 (`runs/mutants.rst`), WELL_COUNT and INFO.REVISION in the interface, the model and the
 patched testbench (run `well_count`), the plan of the change and its review (E1 to E7 in
 `doc/design_review.rst`), the cone extraction (`scripts/eco_cones.py`), the ECO script,
-the change's sign-off configuration and run final-6 (`runs/eco_1_2.rst`).
+the change's sign-off configuration, run final-6 (`runs/eco_1_2.rst`) and release 1.2
+(run release-3).
 
 Closed for release 1.1: the power record of release 1.0 (run power-1.0), the clock tree
 built below the gates with the tree builder joining only the gates, its review (C1 to C7
