@@ -12,7 +12,8 @@ flat and has one level.
 
 ## Status
 
-The design is **signed off**. **Release 1.2** is the engineering change that adds the
+The design is **signed off**, and **release 1.2 is commit b0b810c**. Release 1.2 is the
+engineering change that adds the
 register WELL_COUNT and INFO.REVISION (the interface specification, Register map) on the
 routed database of release 1.1, which is neither placed nor routed again. Its RTL and
 testbench changes are patches in `eco/well_count/`, `make` applies them to a copy, and
