@@ -13,9 +13,9 @@ flat and has one level.
 ## Status
 
 The design is **signed off**, and **release 1.2 is commit b0b810c**. Release 1.2 is the
-engineering change that adds the
-register WELL_COUNT and INFO.REVISION (the interface specification, Register map) on the
-routed database of release 1.1, which is neither placed nor routed again. Its RTL and
+engineering change that adds the register WELL_COUNT and INFO.REVISION (the interface
+specification, Register map) on the routed database of release 1.1, which is neither
+placed nor routed again. Its RTL and
 testbench changes are patches in `eco/well_count/`, `make` applies them to a copy, and
 `eco/well_count/eco.tcl` applies the changed cones to release 1.1's database in the flow
 variant `well_count` (the specification, Engineering change of release 1.2).
@@ -150,7 +150,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command (16 minutes from a clean clone of 0ce2d16 with an empty HOME on 15 cores; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, two seeds of every testbench run from random initial values, the self-tests, `signoff` function checks with coverage for release 1.1's RTL and with mutants and coverage for the patched RTL of release 1.2, two seeds of the patched testbench, and beside them the flow through placement with its checks, the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test. The mutant draw of release 1.1's RTL, which is locked, runs in `make signoff` |
+| `make ci` | the test command (16 to 18 minutes from clean clones of 0ce2d16 and f0dddd4 with an empty HOME on 15 cores; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, two seeds of every testbench run from random initial values, the self-tests, `signoff` function checks with coverage for release 1.1's RTL and with mutants and coverage for the patched RTL of release 1.2, two seeds of the patched testbench, and beside them the flow through placement with its checks, the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test. The mutant draw of release 1.1's RTL, which is locked, runs in `make signoff` |
 | `make place` | synthesis, floorplan and placement (each stage reruns only when the content of its inputs changes) |
 | `make finish` | scan stitching, clock trees, routing, fill, the ECO stage on the routed database and the GDS |
 | `make views` | the hand-off views of the final database (GDS, LEF abstract, netlist, SPEF and Liberty at each corner, SDC of both modes) and their check |
