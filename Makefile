@@ -43,7 +43,7 @@ FLOORPLAN_FILES = $(STAMPS)/synth $(addprefix flow/,floorplan.tcl scan.tcl track
 FLOORPLAN_SETTINGS = LAYER_PARASITICS_FILE FIXED_DIE_HEIGHT BLOCK_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN REMOVE_ABC_BUFFERS SCAN_FLOP \
   CHANNEL_WIDTH MACRO_PLACE_HALO
 
-PLACE_FILES = $(STAMPS)/floorplan $(addprefix flow/,pins.tcl place.tcl clone.tcl stages.tcl)
+PLACE_FILES = $(STAMPS)/floorplan $(addprefix flow/,pins.tcl pins_release_1_2.csv place.tcl clone.tcl stages.tcl)
 PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER STAGE_SETUP_MARGIN CAP_MARGIN SLEW_MARGIN
 
 .PHONY: synth floorplan place
@@ -80,7 +80,20 @@ check-floorplan: place
 check-floorplan-selftest: place
 	mkdir -p $(FLOW_WORK)/selftest
 	openroad -python -exit scripts/check_floorplan.py --break $(RESULTS)/3_place.odb $(FLOW_WORK)/selftest/broken.odb
-	! MAX_ROUTING_LAYER=TopMetal1 $(FLOORPLAN_CHECK) $(RESULTS)/2_1_floorplan.odb $(FLOW_WORK)/selftest/broken.odb
+	! MAX_ROUTING_LAYER=TopMetal1 $(FLOORPLAN_CHECK) $(RESULTS)/2_1_floorplan.odb $(FLOW_WORK)/selftest/broken.odb \
+	  > $(FLOW_WORK)/selftest/floorplan.log 2>&1
+	grep -q 'FAIL port reg_req at' $(FLOW_WORK)/selftest/floorplan.log
+	grep -q 'FAIL pin order on the west edge: s_axis_tvalid' $(FLOW_WORK)/selftest/floorplan.log
+
+# the pin table of a routed database. release 1.2's, which later releases keep, was
+# written from its routed database at commit b0b810c into flow/pins_release_1_2.csv
+PIN_TABLE_ODB ?= $(RESULTS)/6_final.odb
+PIN_TABLE_OUT ?= $(REPORTS)/pins.csv
+
+.PHONY: pin-table
+pin-table:
+	mkdir -p $(dir $(PIN_TABLE_OUT))
+	openroad -python -exit scripts/pin_table.py $(PIN_TABLE_ODB) $(PIN_TABLE_OUT)
 
 # the flow's logs must hold no constraint that matched nothing and no grid or
 # database warning, and the placed design is checked afresh against each mode
@@ -120,10 +133,8 @@ PLACED_ODB = $(RESULTS)/3_place.odb
 model-test:
 	python3 -m pytest -q model
 
-# the rtl of release 1.1 is locked, so its mutant draw is left to make signoff, and CI
-# draws the mutants of the patched design of release 1.2 instead (eco-function)
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/function -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j 4
@@ -160,9 +171,9 @@ xcheck:
 lint-lanes:
 	scripts/lint_lanes 4 2
 
-# the testbench from random initial values, every run at several seeds
-# tb/invariants.sv holds the assertions that the mutant arguments rest on (runs/mutants.rst).
-# it binds into the rtl, which signoff's bench may not, so it is compiled here beside the bench
+# the testbench from random initial values, every run at several seeds and at the first
+# clock's period of design.json. the decoder rules of tb/invariants.sv bind into the rtl,
+# which signoff's bench may not, so that file is compiled here beside the bench
 BENCH_SEEDS = scripts/bench_seeds --jobs 4 --work $(VERIF)/seeds --with tb/invariants.sv
 
 bench-seeds:
@@ -183,9 +194,9 @@ verif-selftest:
 	mkdir -p $(VERIF)/selftest_rtl
 	cp rtl/*.sv $(VERIF)/selftest_rtl/
 	sed -i "s/assign decoder_busy = .*/assign decoder_busy = 1'b1;/" $(VERIF)/selftest_rtl/decoder_core.sv
-	! scripts/bench_seeds --jobs 4 --work $(VERIF)/selftest_invariants --with tb/invariants.sv \
-	  --rtl $(VERIF)/selftest_rtl --runs registers --seeds 1 > $(VERIF)/selftest_invariants.log 2>&1
-	grep -q 'decoder busy with no buffer busy' $(VERIF)/selftest_invariants.log
+	! scripts/bench_seeds --jobs 4 --work $(VERIF)/selftest_assertions \
+	  --rtl $(VERIF)/selftest_rtl --runs registers --seeds 1 > $(VERIF)/selftest_assertions.log 2>&1
+	grep -q 'decoder busy with no buffer busy' $(VERIF)/selftest_assertions.log
 
 SCAN_SIM = scripts/scan_sim --odb $(ROUTED_ODB) --chains $(RESULTS)/scan_chains.txt
 
@@ -202,8 +213,7 @@ scan-sim-selftest: finish
 # side by side, each in its own order
 .PHONY: ci-function ci-flow
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck bench-seeds-ci verif-selftest signoff-function \
-	  eco-function eco-bench-seeds-ci
+	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck bench-seeds-ci verif-selftest signoff-function
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest
@@ -267,23 +277,13 @@ SIGNOFF_OUT = build/signoff/full
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-# release 1.1's database and the database of the change are both checked and signed
-# off, each by its own configuration. the two sign-off runs go side by side, each on
-# half the threads, after the project's own checks
-SIGNOFF_ECO_OUT = build/signoff/$(ECO)
-SIGNOFF_THREADS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-
 .PHONY: signoff base-checks
-signoff: finish eco-finish
+signoff: finish
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) --no-print-directory base-checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff/base.log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff/$(ECO).log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	tail -n 3 build/signoff/base.log build/signoff/$(ECO).log; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) > build/signoff/base.log 2>&1 || status=1; \
+	tail -n 3 build/signoff/base.log; \
 	exit $$status
 
 base-checks: finish
@@ -316,123 +316,3 @@ flow-power-selftest: flow-power
 	! $(FLOW_POWER) --work $(POWER_WORK)/selftest --saif $(POWER_WORK)/activity.saif \
 	  --scope basecaller_tb/no_such_instance > $(POWER_WORK)/selftest.log 2>&1
 	grep -q 'flow_power: FAIL, 0.0% of pins annotated' $(POWER_WORK)/selftest.log
-
-# release 1.2 engineering change
-
-# the change is made on the routed database of release 1.1, which stays in the base
-# variant. make patches a copy of the rtl and testbench, synthesizes it in the variant
-# well_count_synth, cuts the changed cones from that netlist (scripts/eco_cones.py) and
-# applies them to the routed database in the variant well_count (eco/well_count/eco.tcl).
-# the stock finish then reports and streams it there. the base folder is only read
-ECO = well_count
-ECO_DIR = eco/$(ECO)
-ECO_WORK = build/eco/$(ECO)
-ECO_CONFIG = signoff/basecaller_$(ECO).toml
-BASE_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
-ECO_SYNTH_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(ECO)_synth
-ECO_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(ECO)
-ECO_REPORTS = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(ECO)
-ECO_STAMPS = $(ECO_RESULTS)/stamps
-ECO_START = $(BASE_RESULTS)/6_final.odb
-ECO_PATCH = $(CURDIR)/$(ECO_WORK)/patch.json
-ECO_ODB = $(ECO_RESULTS)/6_final.odb
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
-  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO) NUM_CORES=$(NUM_CORES)
-
-# like run_stage, for the stages of the variant
-define run_eco_stage
-	@mkdir -p $(ECO_STAMPS)
-	@digest=$$( { cat $(2); echo '$(subst $(CURDIR)/,,$(foreach v,$(3),$(v)=$($(v))))'; } | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$digest" = "$$(cat $(ECO_STAMPS)/$(1) 2>/dev/null)" ]; then \
-	  echo "eco $(1): inputs unchanged, $(ECO_RESULTS) kept"; \
-	else \
-	  rm -f $(ECO_STAMPS)/$(1); \
-	  $(4) && echo $$digest > $(ECO_STAMPS)/$(1); \
-	fi
-endef
-
-# the copy is made again at every call, so that a change of a patch or of a base file
-# always reaches it. the synthesis reruns only when the content changed
-.PHONY: eco-sources eco-synth eco-cones eco-route eco-finish
-eco-sources:
-	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb
-	mkdir -p $(ECO_WORK)
-	cp -r rtl tb $(ECO_WORK)/
-	cd $(ECO_WORK) && patch -p1 --quiet --batch --no-backup-if-mismatch < $(CURDIR)/$(ECO_DIR)/rtl.patch
-	cd $(ECO_WORK) && patch -p1 --quiet --batch --no-backup-if-mismatch < $(CURDIR)/$(ECO_DIR)/tb.patch
-
-eco-synth: eco-sources
-	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO)_synth \
-	  VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_WORK)/rtl/*.sv | sort | tr '\n' ' ')"
-
-ECO_CONES = python3 scripts/eco_cones.py --start $(BASE_RESULTS)/6_final.v \
-  --patched $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
-  --liberty $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-
-eco-cones: finish eco-synth
-	$(ECO_CONES) --out $(ECO_WORK)/patch.json --report $(ECO_WORK)/report.txt
-
-ECO_ROUTE_FILES = $(ECO_PATCH) $(STAMPS)/finish $(addprefix $(ECO_DIR)/,eco.tcl procs.tcl) flow/rc.tcl
-ECO_ROUTE_SETTINGS = HOLD_SLACK_MARGIN FLOW_SETUP_MARGIN ECO_HOLD_FLOOR SCAN_FLOP FILL_CELLS CTS_CLUSTER_SIZE \
-  CAP_MARGIN SLEW_MARGIN
-
-# the script deletes 6_1_fill.odb first, and the stage fails unless it was written
-eco-route: eco-cones
-	$(call run_eco_stage,route,$(ECO_ROUTE_FILES),$(ECO_ROUTE_SETTINGS),\
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_$(ECO) \
-	  ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH))
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-
-# the stock finish takes 6_final.sdc from 5_route.sdc, which the change leaves as the
-# start has it
-eco-finish: eco-route
-	$(call run_eco_stage,finish,$(ECO_STAMPS)/route,ADDITIONAL_GDS,\
-	  cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && $(ECO_ORFS) do-6_final.sdc do-6_report do-gds)
-	test -s $(ECO_ODB)
-
-# the patched design's function checks, and its testbench from random initial values
-ECO_BENCH_SEEDS = scripts/bench_seeds --jobs 4 --design $(ECO_DIR)/design.json --work $(VERIF)/eco_seeds \
-  --with $(ECO_WORK)/tb/invariants.sv
-
-.PHONY: eco-function eco-bench-seeds eco-bench-seeds-ci
-eco-function: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO)_function -j 4
-
-eco-bench-seeds: eco-sources
-	$(ECO_BENCH_SEEDS) --seeds 20 --seeds-for registers=40 --seeds-for core_reset=40 --seeds-for cfg_reset=40
-
-eco-bench-seeds-ci: eco-sources
-	$(ECO_BENCH_SEEDS) --seeds 2
-
-# the patch's own check must fail when one copied cell is left out
-.PHONY: eco-selftest
-eco-selftest:
-	test -s $(BASE_RESULTS)/6_final.v && test -s $(ECO_SYNTH_RESULTS)/1_2_yosys.v
-	mkdir -p $(ECO_WORK)
-	! $(ECO_CONES) --out $(ECO_WORK)/selftest.json --drop-cell 0 > $(ECO_WORK)/selftest.log 2>&1
-	grep -q 'eco_cones: FAIL, .*/D differs' $(ECO_WORK)/selftest.log
-
-# the project's own checks on the changed database
-ECO_VIEWS = $(FLOW_WORK)/views_$(ECO)
-
-.PHONY: eco-checks
-eco-checks: eco-finish
-	status=0; \
-	$(FLOORPLAN_CHECK) $(BASE_RESULTS)/2_1_floorplan.odb $(ECO_ODB) || status=1; \
-	python3 scripts/stage_table.py $(ECO_ODB) --sdc constraints/func.sdc \
-	  --spef $(ECO_RESULTS)/6_final.spef --threads 4 || status=1; \
-	ODB=$(ECO_ODB) openroad -exit -no_splash scripts/fanout_report.tcl || status=1; \
-	scripts/scan_sim --odb $(ECO_ODB) --chains $(ECO_RESULTS)/scan_chains.txt --work $(VERIF)/scan_sim_$(ECO) || status=1; \
-	XCHECK_RTL=$(ECO_WORK)/rtl XCHECK_WORK=$(VERIF)/xcheck_$(ECO) scripts/xcheck || status=1; \
-	$(MAKE) --no-print-directory views-check views-selftest VIEWS=$(ECO_VIEWS) VIEWS_RESULTS=$(ECO_RESULTS) || status=1; \
-	$(MAKE) --no-print-directory eco-selftest || status=1; \
-	exit $$status
-
-# the layout picture of the changed database with the new cells marked
-.PHONY: eco-image
-eco-image: eco-finish
-	START=$(ECO_START) FINAL=$(ECO_ODB) OUT=$(ECO_REPORTS)/new_cells.txt \
-	  openroad -exit -no_splash $(ECO_DIR)/new_cells.tcl
-	FLOW_LEFS="$(PLATFORM_LEFS) $(ADDITIONAL_LEFS)" klayout -b -r flow/image.py -rd def=$(ECO_RESULTS)/6_final.def \
-	  -rd png=$(ECO_REPORTS)/eco_1_2.png -rd marked=$(ECO_REPORTS)/new_cells.txt
-

@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.47,
-      "target_ns": 8.47
+      "period_ns": 7.5,
+      "target_ns": 7.5
     },
     {
       "port": "cfg_clk",
@@ -76,7 +76,11 @@
       "+test=registers",
       "+test=overflow_and_disable",
       "+test=core_reset",
-      "+test=cfg_reset"
+      "+test=cfg_reset",
+      "+test=well_count"
+    ],
+    "defines": [
+      "REVISION=1"
     ]
   },
   "spec": "doc/spec.rst",

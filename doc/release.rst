@@ -7,16 +7,22 @@ reset, and the field REVISION (1) in bits 7:4 of INFO. Firmware can read both co
 any time without stopping traffic (the interface specification, Register map and Well
 counts). Nothing changes at the ports, the pins, the outline or the placement of release
 1.1's cells: the change is an engineering change on release 1.1's routed database, which
-is neither placed nor routed again (the specification, Engineering change of release
-1.2). Release 1.1 stays buildable, and ``signoff/basecaller.toml`` still signs it off.
+is neither placed nor routed again. The ECO can only run on release 1.1's routed
+database, so its patches, its script and its sign-off configuration live at commit
+b0b810c and not on later commits. Release 1.2, and release 1.1 under it, are rebuilt from
+a checkout of b0b810c with ``make signoff``. From release 2.0 on, the change is part of
+the RTL and the testbench.
 
 Release 1.2 of ``basecaller`` is the commit that names it in the README. Its design,
 flow and sign-off files are those of commit 0cf310b, at which the release run ran, and
 the commits after 0cf310b change only documents.
-``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` (run final-6) built release 1.1's
-database from an empty build folder in a clean checkout, identical to final-5's, applied
-the change in the flow variant ``well_count`` and ended in SIGNOFF PASS for both
-configurations, with the project's own checks passing on both databases.
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at 0ce2d16 (run final-6) ran in a
+clean checkout, but its build folder was not empty: release 1.1's base flow had been run
+there by ``make finish`` at commit 2057257, whose flow inputs are the same, and a first
+``make signoff`` at ce7a56c had stopped in the ECO stage. Final-6 applied the change in
+the flow variant ``well_count`` to that base database, which was identical to final-5's,
+and ended in SIGNOFF PASS for both configurations, with the project's own checks passing
+on both databases.
 ``signoff run signoff/basecaller_well_count.toml --release`` on the changed database at
 commit 0cf310b (run release-3) ended in SIGNOFF PASS with 31 checks, among them
 ``frozen`` and the four goals, the record within 2% (17 of 17) and nothing pending. ``runs/eco_1_2.rst`` records the change.

@@ -64,6 +64,7 @@ module basecaller #(
   logic [31:0]            table_read_data;
 
   logic                   overflow_set;
+  logic                   well_completed;
   logic                   partial;
   logic                   buffers_busy;
   logic                   output_empty;
@@ -195,6 +196,7 @@ module basecaller #(
     .access_read_data  (access_read_data),
     .access_error      (access_error),
     .overflow_set      (overflow_set),
+    .well_completed    (well_completed),
     .partial           (partial),
     .buffers_busy      (buffers_busy),
     .output_empty      (output_empty),
@@ -344,7 +346,8 @@ module basecaller #(
     .m_axis_tvalid   (m_axis_tvalid),
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tready   (m_axis_tready),
-    .output_empty    (output_empty)
+    .output_empty    (output_empty),
+    .well_completed  (well_completed)
   );
 
 endmodule

@@ -13,7 +13,8 @@ module call_output (
   output logic        m_axis_tvalid,
   output logic        m_axis_tlast,
   input  logic        m_axis_tready,
-  output logic        output_empty
+  output logic        output_empty,
+  output logic        well_completed
 );
 
   localparam int ENTRIES = 4;
@@ -47,6 +48,8 @@ module call_output (
   logic [ENTRIES-1:0] load_input;
   logic               push;
   logic               pop;
+
+  logic               completion_clock;
 
   // drain reader
   // a beat takes its credit at the read of its even flow, so the odd read never waits
@@ -235,6 +238,22 @@ module call_output (
       credit_return <= '0;
     end else begin
       credit_return <= {credit_return[0], pop};
+    end
+  end
+
+  // a well's last beat leaving, registered here because the count sits across the die
+  clock_gate completion_gate (
+    .clock       (clock),
+    .enable      ((fifo_valid[0] & fifo_last[0]) | well_completed),
+    .test_enable (test_enable),
+    .gated_clock (completion_clock)
+  );
+
+  always_ff @(posedge completion_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      well_completed <= 1'b0;
+    end else begin
+      well_completed <= pop & fifo_last[0];
     end
   end
 

@@ -3,10 +3,14 @@ Engineering change of release 1.2
 
 Release 1.2 adds WELL_COUNT and INFO.REVISION (the specification, Engineering change of
 release 1.2) on the routed database of release 1.1. Run final-6 is ``make signoff
-NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clean checkout with an empty build folder. It
-rebuilt release 1.1's database, which came out identical to final-5's (the same DEF,
-netlist and chains), applied the change in the flow variant ``well_count`` and ran both
-sign-off configurations and the project's own checks on both databases.
+NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit 0ce2d16 in a clean checkout. Its build
+folder was not empty: release 1.1's base flow had been run there by ``make finish`` at
+commit 2057257, whose flow inputs are the same, and a first ``make signoff`` at ce7a56c
+had stopped in the ECO stage (below). The base database came out identical to final-5's
+(the same DEF, netlist and chains). Final-6 applied the change in the flow variant
+``well_count`` and ran both sign-off configurations and the project's own checks on both
+databases. The ECO's files are on main up to commit b0b810c only, and the change is
+rebuilt from a checkout of b0b810c with ``make signoff``.
 
 .. image:: eco_1_2.png
 
@@ -84,7 +88,9 @@ Sign-off counts 202 cells added, five fewer than the ECO stage's 207, which is t
 of the stage's antenna and repair cells. Which cells the count leaves out was not
 examined. It counts 379 nets rerouted against the stage's 264, since the detailed
 router also moved wires of neighbouring nets, and the plan's estimate of about 300 was
-passed by a quarter.
+passed by a quarter. Both goals were set from a recount of the plan after a trial of the
+change (review E5), so they bound what the trial had already shown rather than a figure
+fixed before any trial.
 
 What failed or went unchecked
 -----------------------------

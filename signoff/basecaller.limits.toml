@@ -12,7 +12,7 @@ top_supply_layer = "TopMetal1"
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 8.47
+period_ns = 7.5
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -30,16 +30,16 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.port]]
 name = "s_axis_*"
 modes = ["func"]
-input_ns = [0.0, 5.5]
-output_ns = [0.0, 5.5]
+input_ns = [0.0, 4.875]
+output_ns = [0.0, 4.875]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "m_axis_*"
 modes = ["func"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.8]
+input_ns = [0.0, 3.375]
+output_ns = [0.0, 3.375]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
