@@ -1,5 +1,5 @@
 # clocks
-create_clock -name core_clk -period 8.47 [get_ports core_clk]
+create_clock -name core_clk -period 7.5 [get_ports core_clk]
 create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -25,16 +25,16 @@ set cfg_outside [at_mean_arrival cfg_clk]
 
 # well-signal stream
 set s_axis_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$core_outside -max 5.5 $s_axis_inputs
+set_input_delay {*}$core_outside -max 4.875 $s_axis_inputs
 set_input_delay {*}$core_outside -min 0.0 $s_axis_inputs
-set_output_delay {*}$core_outside -max 5.5 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -max 4.875 [get_ports s_axis_tready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports s_axis_tready]
 
 # call stream
 set m_axis_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_input_delay {*}$core_outside -max 3.8 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -max 3.375 [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports m_axis_tready]
-set_output_delay {*}$core_outside -max 3.8 $m_axis_outputs
+set_output_delay {*}$core_outside -max 3.375 $m_axis_outputs
 set_output_delay {*}$core_outside -min 0.0 $m_axis_outputs
 
 # register port
@@ -50,9 +50,9 @@ set_output_delay {*}$cfg_outside -min 0.0 $reg_outputs
 # flops, so they take the register port's 40% share of their chain's clock
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max 3.4 $core_scan_inputs
+set_input_delay {*}$core_outside -max 3.0 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 3.4 $core_scan_outputs
+set_output_delay {*}$core_outside -max 3.0 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 set_input_delay {*}$cfg_outside -max 8.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[7]}]
@@ -63,7 +63,7 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # core_rst_n is asserted asynchronously and released through reset_sync on both
 # clocks, so it has no clocked check. its release is bounded to one core_clk period
-set_max_delay 8.47 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports core_rst_n]
 # cfg_rst_n reaches only the cfg_clk synchronizer, so its bound is one cfg_clk period
@@ -75,10 +75,10 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 
 # the register-port holds are stable while the request level passes its two-flop
 # synchronizer, so a bound of one core_clk period covers them and the level itself
-set_max_delay 8.47 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # the capturing side samples only after the synchronized level, so no hold check applies
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # the read data and error holds are stable while the acknowledge level is synchronized
-set_max_delay 8.47 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # the capturing side samples only after the synchronized level, so no hold check applies
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

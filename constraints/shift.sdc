@@ -57,10 +57,10 @@ set_output_delay {*}$cfg_outside -min 0.0 $reg_outputs
 
 # no chain crosses between the clocks, which come from separate tester pins, but
 # the functional crossings stay in the netlist and keep their functional bound
-set_max_delay 8.47 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # the crossing holds are sampled only after a synchronized level, so no hold check applies
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # as above, from core_clk to cfg_clk
-set_max_delay 8.47 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # as above, no hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -3,8 +3,8 @@ Aberlour-BC base caller specification
 
 The ``basecaller`` block decodes wells of flow signals into homopolymer calls with a
 32-state Viterbi decoder and a per-flow quality. It is hardened flat on IHP SG13G2 at
-118 MHz (``core_clk``, 8.47 ns) with a 50 MHz register port (``cfg_clk``), and the chip
-places it four times. It contains eight SRAM macros and about 33,000 standard cells
+133 MHz (``core_clk``, 7.5 ns, release 2.0) with a 50 MHz register port (``cfg_clk``), and
+the chip places it four times. Releases 1.0 to 1.2 were closed at 118 MHz (8.47 ns). It contains eight SRAM macros and about 33,000 standard cells
 (47,680 after synthesis and 50,355 placed in run final-3, of which 38,074 are logic
 cells). The ports, the register map and the behaviour seen at them are given
 in the Aberlour-BC interface specification. This document gives the decoding rules, the
@@ -126,7 +126,7 @@ Units
 Unit (module)             Contents                                                          Planned cells
 ========================  ================================================================  ============
 ``emission_lane`` x 4     stages E1 to E3                                                   8,000
-``acs_lane`` x 4          stages A1 to A3                                                   10,000
+``acs_lane`` x 4          stages A0 to A3                                                   10,000
 ``metric_store``          2 slots x 2 banks x 32 states x 16 bits in flops, predecessor       9,000
                           selects; ``flow_minimum`` (running minimum, argmin, end margin)
 ``traceback``             ``survivor_writer``, two ``traceback_engine`` with job queues,       3,000
@@ -205,23 +205,28 @@ Cycle  Stage        Work
 I      issue        slot, slot cycle, flow index, buffer; emission-table entry and signal
                     address formed (a signal read only at ``t = 0``)
 I+1    (pins)       SRAM pin registers
-I+2    (read)       SRAM access, captured at the macro pins (not counted in the balance)
-I+3    E1           signal carried to the lanes, ``x - mu``, saturation flags
-I+4    E2 / A1      magnitude and square / predecessor select, penalty add, first compare
-                    level
+I+2    (read)       SRAM access, captured at the macro pins (not counted in the balance);
+                    read steering registered for the metric store
+I+3    E1 / A0      signal carried to the lanes, ``x - mu``, saturation flags /
+                    predecessor select, penalty add, first compare level decided
+I+4    E2 / A1      magnitude and square / first level selected, second compare level
+                    with runner-up
 I+5    E3 / A2      weight product with ``o - m`` added above the shift, giving ``e - m`` /
-                    second and third compare levels, runner-up and pointer
-I+6    A3           add ``e - m``, saturate, margin, metric written
+                    third compare level with runner-up, pointer, margin
+I+6    A3           add ``e - m``, saturate, metric written
 I+7                 minimum of the slot cycle's states
 I+8                 survivor bytes and, after the last slot cycle, the flow results
 =====  ===========  =====================================================================
 
-The metric of slot cycle ``t`` is read at A1 in cycle ``I + 4`` and written at the end of
-A3 in cycle ``I + 6``, so the recursion takes 3 of its 8 allowed cycles. A slot's next
-flow is issued ``2T`` cycles later. Subtracting ``m`` in the emission path rather than in
-A3 keeps A3 short. The running minimum of a flow issued from ``I0`` is complete at the end
-of cycle ``I0 + T + 6``, and the next flow of the slot uses it in E3 at ``I0 + 2T + 5``,
-so with four lanes it has 5 cycles to spare.
+The metric of slot cycle ``t`` is read at A0 in cycle ``I + 3`` and written at the end of
+A3 in cycle ``I + 6``, so the recursion takes 4 of its 8 allowed cycles. A slot's next
+flow is issued ``2T`` cycles later, and its first read, at ``I + 2T + 3``, comes ``T - 2``
+cycles after the last write of the flow before ends (``I + T + 5``). Subtracting ``m`` in the emission
+path rather than in A3 keeps A3 short. The running minimum of a flow issued from ``I0`` is
+complete at the end of cycle ``I0 + T + 6``, and the next flow of the slot uses it in E3
+at ``I0 + 2T + 5``, so with four lanes it has 5 cycles to spare. Stage A0 was added for
+release 2.0 (see Speed grade of release 2.0) and leaves both of these unchanged, because
+A0 runs beside E1 and A3 stays in cycle ``I + 6``.
 
 Metric store
 ~~~~~~~~~~~~
@@ -234,9 +239,10 @@ group, so a read and a write never meet on one entry.
 Stage balance
 ~~~~~~~~~~~~~
 
-The worst path of every stage from E1 to A3, as derated delay at the slow corner with
-clock-to-output included, must lie between 5.3 and 7.4 ns after closure (the ratio limit
-of 1.4 is met with 0.04 to spare at the edges of that window). Carry-save values may cross
+The worst path of every stage from E1 to A3, A0 included, as derated delay at the slow
+corner with clock-to-output included, must lie between 4.7 and 6.55 ns after closure at
+7.5 ns (the ratio limit of 1.4 is met with 0.006 to spare at the edges of that window).
+Releases 1.0 to 1.2 used a window of 5.3 to 7.4 ns at 8.47 ns. Carry-save values may cross
 a stage boundary. ``scripts/stage_table.py`` measures the table from placed or routed
 timing.
 
@@ -415,6 +421,100 @@ Full scan uses eight chains: seven on ``core_clk`` of about equal length and one
 stage. In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both resets are held
 inactive. In mode ``func`` both are 0. The scan ports are declared in the RTL with
 ``scan_out`` tied low, and are connected when the chains are stitched.
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 closes the same function, register map, outline and pins at ``core_clk``
+7.5 ns (133.3 MHz). The throughput per cycle does not change, so the block decides 16.7
+million flows per second instead of 14.75 million.
+
+Stage budget
+~~~~~~~~~~~~
+
+In run final-6 the worst path of the block (A1, 7.209 ns of derated stage delay) had
+0.870 ns beside it at the slow corner: the scan flop's setup time, 0.25 ns of setup
+uncertainty and the derate of the clock paths below their common point. The same share
+at 7.5 ns leaves 6.63 ns for a stage. The window of Stage balance ends at 6.55 ns, 0.08 ns
+inside that, and starts at 4.7 ns, so that any two stages inside it meet the 1.4 ratio.
+
+Release 1.2's stages, as final-6 routed them at 8.47 ns, were E1 5.80, E2 5.85, E3 6.23,
+A1 7.21, A2 6.82 and A3 6.35 ns. Placed at 7.5 ns with the flow's repair (run
+explore-1, ideal clocks), the same RTL gave E1 5.92, E2 6.11, E3 6.20, A1 6.47, A2 6.48
+and A3 6.36 ns. The repair bought A1 and A2 with upsizing, and the propagated clocks and
+routed wires of final-6 add about 0.4 ns to a stage, so A1 and A2 would end near 6.9 ns,
+above the 6.63 ns that the clock allows.
+
+New stage
+~~~~~~~~~
+
+The recursion used 3 of its 8 allowed cycles, so a stage is added to the ACS lanes in
+the cycle of E1, where the metric store can already be read. The work of the lanes is
+spread over four stages:
+
+=====  ======  ===========================================================================
+Stage  Cycle   Work
+=====  ======  ===========================================================================
+A0     I+3     predecessor select, penalty select and add, and the first compare level
+               decided on the four addends of each pair, giving 8 candidates and 4 pair
+               decisions
+A1     I+4     first level selected by the registered decisions, second compare level
+               with runner-up
+A2     I+5     third compare level with runner-up, pointer, and the margin (moved from A3)
+A3     I+6     add ``e - m``, saturate, metric written (unchanged)
+=====  ======  ===========================================================================
+
+A0 starts from registers that are one cycle earlier than in release 1.2: the store's
+slot, bank and flow 0 copies are taken in the read cycle (``I + 2``) and registered once
+more in the store, and the length copies of the store and the lanes follow the read
+cycle's slot cycle. Each pair decision drives about 35 loads, so it is registered twice,
+one copy for the best and one for the runner-up. The emission path is unchanged: A3 still
+meets ``e - m`` in cycle ``I + 6``, and the running minimum keeps its 5 spare cycles
+(Pipeline). Each lane gains 241 flops and loses 177, so the block has 256 flops more
+(6,332 after synthesis against 6,076).
+
+Placed at 7.5 ns (run place-a0, ideal clocks, the flow's repair) the new stages measured
+E1 6.20, E2 5.70, E3 6.45, A0 6.57, A1 5.29, A2 6.15 and A3 6.41 ns, a ratio of 1.24.
+A0 carries the select, about 3.2 ns, and the 18-bit pair difference, about 3.3 ns. A1
+has about 1.2 ns in hand.
+
+Memories
+~~~~~~~~
+
+The slow-corner clock-to-output of the macros, from their Liberty views at the smallest
+load, against the read-data capture register one cycle later:
+
+================================  ===================  =====================================
+Macro                             Clock to output      Read slack at placement, ideal clock
+================================  ===================  =====================================
+RM_IHPSG13_1P_256x64_c2_bm_bist   5.15 ns              +0.72 to +0.79 ns
+RM_IHPSG13_1P_512x16_c2_bm_bist   6.25 ns              -0.08 to +0.07 ns
+RM_IHPSG13_1P_512x64_c2_bm_bist   6.42 ns              -0.07 to +0.12 ns
+================================  ===================  =====================================
+
+The macros' inputs have 5.9 to 6.3 ns of setup slack at placement, so the read paths are
+met by clocking each macro early. The lead of each macro is set from its own read and
+input paths (Clocking).
+
+Ports
+~~~~~
+
+The chip keeps 65% of the period for the well-signal stream and 45% for the call
+stream, so the block has 2.625 ns for ``s_axis`` capture and for ``s_axis_tready``, and
+4.125 ns for ``m_axis``. Placed at 7.5 ns with ideal clocks, the capture of ``s_axis``
+had +1.72 ns, ``s_axis_tready`` +1.60 ns, ``m_axis_tready`` +1.46 ns and the ``m_axis``
+outputs +3.21 ns. The budgets follow the tree, so the port registers stay within 500 ps
+of the mean clock arrival as before.
+
+Cells and power
+~~~~~~~~~~~~~~~
+
+Synthesis at 7.5 ns gave 48,312 cells (47,338 for release 1.2's RTL at the same clock),
+and placement 1,413,404 um2 with the macros, 56% of the core. The power goals are the
+energy per decision of release 1.1's goals at the new clock: 30.0 x 8.47 / 7.5 = 33.9 mW
+in all and 10.0 x 8.47 / 7.5 = 11.3 mW in the clock network, at the workload run and the
+typical corner. Release 1.2 drew 25.45 and 6.32 mW at 8.47 ns, which scale to 28.7 and
+7.1 mW at 7.5 ns before the added flops and the upsizing of the faster repair.
 
 Floorplan
 ---------
@@ -661,102 +761,14 @@ in ``read_data`` from ``n + 3``. ``buffers_busy`` (a buffer is waiting, decoding
 or draining) and ``output_empty`` (no beat in the output path) go to ``config_regs`` for the
 idle status.
 
-Engineering change of release 1.2
----------------------------------
+Change of release 1.2
+---------------------
 
-Release 1.2 adds the register WELL_COUNT and the INFO field REVISION (the interface
-specification, Register map). It is made on the routed database of release 1.1, which is
-neither placed nor routed again. The RTL of release 1.1 stays as it is, so that ``make``
-still rebuilds that database, and the change is kept as patches in ``eco/well_count/``
-that ``make`` applies to a copy.
-
-RTL
-~~~
-
-``call_output`` registers the transfer of a well's last beat in ``well_completed``, one
-flop behind its own gate ``completion_gate``, whose enable is ``m_axis_tvalid &
-m_axis_tlast`` or the flop itself. ``config_regs`` gains two 16-bit counters,
-``completed_count`` and ``truncated_count``, behind a clock gate ``count_gate`` whose
-enable is ``well_completed | overflow_set``, the second being the one-cycle pulse that
-already sets STATUS.OVERFLOW. The port path thus ends at ``well_completed``, and the
-1.8 mm to the counters and their incrementers start at a flop. Both counters and the flop
-are cleared by the core reset. The read of address 0x003 is selected by ``stage[1] &
-in_well_count & ~access_write``, since the address is held through the access, so no
-strobe register is added. INFO gains the constant REVISION in bits 7:4, and a write to
-0x003 is refused as a write to INFO is.
-
-Cones that change
-~~~~~~~~~~~~~~~~~
-
-The patched RTL is synthesized with the flow's own script. ``scripts/eco_cones.py``
-evaluates both netlists on 24,576 random vectors of several densities, with registers,
-macro outputs and inputs as shared variables, and compares every register input, clock
-gate input, macro input and output. Only these differ:
-
-======================================  =====================================================
-Endpoint                                Change
-======================================  =====================================================
-``access_read_data[31:0]`` (D)          OR of the count bits under the WELL_COUNT select;
-                                        bit 4 also takes REVISION under the INFO strobe
-``access_error`` (D)                    address 0x003 is mapped for a read
-counters and ``well_completed`` (D)     new, 33 flops
-``count_gate``, ``completion_gate``     new
-======================================  =====================================================
-
-Every other endpoint of the patched netlist equals one of the routed database. Where a
-changed endpoint's new function is one gate on its old one, that gate is added and the
-routed input cone is kept: the D pin is cut from its net, which becomes an input of the
-new gate (31 ``sg13g2_a21o_1``) whose output joins the pin. Bit 4 takes two gates, an
-``sg13g2_a21o_1`` for its count bit and an ``sg13g2_or2_1`` for the INFO strobe, because the
-one-gate forms found for it would load ``decoder_core.tables.select_copy[0].select_bit``,
-which already drives 22 loads against the specification's 24. No new gate loads a
-register that drives more than 20. For the new registers and gates the script walks the
-patched cone back to the first nets that equal nets of the database and copies only the
-gates above them. 47 nets of the database gain loads.
-
-Cells, places and clock
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Each new cell is placed in free sites at the weighted mean of the pins that it connects
-to, with the nets of paths that miss the setup margin weighted more. The read select sits
-among the read data flops in the south of the middle band and the counters between them
-and ``config_regs``. Cells of the database keep their places. Fill gives way where a new
-cell needs its sites and is put back, with its own name, everywhere else.
-
-Each new gate takes its clock from the tree net that feeds the nearest clock gate of its
-module, or of any module where its own are over 200 um away. Its branch is built as
-``flow/clock_branches.tcl`` builds the others: a root buffer beside the gate, branch
-buffers and leaf buffers of at most eight flops within 150 um, sized to load, and
-balance stages to the arrival that 85% of the clock's registers reach, with clock-pin
-slew within 150 ps at the typical corner. The counters and ``well_completed`` take port
-paths, so they must be clocked within 500 ps of the mean arrival of ``core_clk``.
-
-The 33 new flops join the ``core_clk`` chain whose flops lie nearest to them. The chain is
-cut between two of its flops, and the new flops are inserted in placement order.
-
-Routing and repair
-~~~~~~~~~~~~~~~~~~
-
-Only the nets whose pins changed are routed again: the new nets, the clock nets of the
-new branches, the cut nets, the nets that gain loads and the two nets of the cut chain.
-Setup and hold are repaired on the new and loaded paths only, to the flow's margins
-(0.1 ns of setup and 0.15 ns of hold before routing, 0.03 ns of hold on the routed
-database). Release 1.1 kept +0.05 ns of hold at the fast corner elsewhere, so a repair of
-the whole design to 0.15 ns would rewrite it.
-
-=====================  ======  =====================================================
-Cells added            Count   Kind
-=====================  ======  =====================================================
-logic                  132     the cones, with 32 ``sg13g2_a21o_1``
-registers              33      ``sg13g2_sdfrbpq_1``, the flow's scan flop
-clock gates            2       ``sg13g2_slgcp_1``
-clock buffers          18      roots, branch and leaf buffers and balance stages
-repair                 about   tap buffers on the reset and scan-enable trees,
-                       25      buffers for the fanout limit, delay cells, antenna
-                               diodes
-=====================  ======  =====================================================
-
-A trial of the change on the routed database, with bit 4 still loading that register,
-added 220 cells and routed 287 nets again. The plan expects about 210 cells added and
-300 nets rerouted, and the sign-off configuration ``signoff/basecaller_well_count.toml``
-holds both to their estimate and half as much again (315 and 450).
+Release 1.2 added the register WELL_COUNT and the INFO field REVISION (the interface
+specification, Register map). It was made as an engineering change on the routed
+database of release 1.1, with the RTL and testbench changes kept as patches and applied
+to release 1.1's cells by a script, so that nothing of release 1.1 was placed or routed
+again (``runs/eco_1_2.rst``). Release 2.0 carries the change in the RTL and the
+testbench: the last call beat's handshake is registered in ``call_output`` and counted
+in ``config_regs``, and INFO.REVISION reads 1. The ECO's patches, script and sign-off
+configuration remain at commit b0b810c, from which release 1.2 is rebuilt.

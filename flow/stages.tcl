@@ -1,4 +1,5 @@
-# registers that end each pipeline stage from E1 to A3, as named in the flat netlist.
+# registers that end each pipeline stage from E1 to A3, A0 beside E1, as named in the
+# flat netlist.
 # read by scripts/stage_table.tcl for the stage table, and by the flow for the
 # stage margin below
 set ::stage_registers {
@@ -6,14 +7,15 @@ set ::stage_registers {
       *.emission_unit.late_negated[* *.emission_unit.weight[* *.emission_unit.offset[*}
   E2 {*.emission_unit.square[* *.emission_unit.late_weight[* *.emission_unit.late_offset[*}
   E3 {*.emission_unit.normalized_emission[*}
-  A1 {*.acs_unit.pair_best[* *.acs_unit.pair_second[* *.acs_unit.pair_pointer[*}
-  A2 {*.acs_unit.best[* *.acs_unit.second[* *.acs_unit.best_pointer[*}
+  A0 {*.acs_unit.candidate[* *.acs_unit.decision_copy*upper_bits*}
+  A1 {*.acs_unit.quad_best[* *.acs_unit.quad_second[* *.acs_unit.quad_pointer[*}
+  A2 {*.acs_unit.best[* *.acs_unit.best_margin[* *.acs_unit.best_pointer[*}
   A3 {*.store.metrics[* *.acs_unit.registered_metric[* *.acs_unit.early_pointer[*
       *.acs_unit.early_margin[*}
 }
 
-# the architecture's stage window ends at 7.4 ns of derated delay, about 0.4 ns
-# inside what the clock allows. stages named in STAGE_SETUP_MARGIN (pairs of a
+# the architecture's stage window ends at 6.55 ns of derated delay, about 0.08 ns
+# inside what the 7.5 ns clock allows. stages named in STAGE_SETUP_MARGIN (pairs of a
 # stage and ns) are repaired to that much setup slack: what the flow's own setup
 # margin (SETUP_SLACK_MARGIN) leaves of it is added to the setup uncertainty at
 # the stage's end registers, a tighter internal period for them alone. it is

@@ -8,6 +8,7 @@ module acs_lane #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]      next_cycle,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic            a0_valid,
   input  logic            a1_valid,
   input  logic            a2_valid,
   input  logic            a3_valid,
@@ -33,29 +34,33 @@ module acs_lane #(
   logic [2:0][2:0]       length;
   logic [2:0][1:0]       phase;
   logic [7:0][11:0]      penalty;
-  logic [7:0][16:0]      candidate;
+  logic [7:0][16:0]      sum;
   logic [3:0][17:0]      pair_difference;
-  logic [3:0]            pair_upper;
 
-  logic                  a2_clock;
+  logic                  a1_clock;
+  logic [7:0][16:0]      candidate;
+  logic [1:0][3:0]       pair_upper;
   logic [3:0][16:0]      pair_best;
   logic [3:0][16:0]      pair_second;
-  logic [3:0]            pair_pointer;
 
+  logic                  a2_clock;
   logic [1:0][16:0]      quad_best;
   logic [1:0][16:0]      quad_second;
   logic [1:0][1:0]       quad_pointer;
+  logic [1:0][16:0]      level_best;
+  logic [1:0][16:0]      level_second;
+  logic [1:0][1:0]       level_pointer;
   logic [16:0]           final_best;
   logic [16:0]           final_second;
   logic [2:0]            final_pointer;
+  logic [16:0]           spread;
+  logic [4:0]            final_margin;
 
   logic                  a3_clock;
   logic [16:0]           best;
-  logic [16:0]           second;
   logic [2:0]            best_pointer;
-  logic [17:0]           total;
-  logic [16:0]           spread;
   logic [4:0]            best_margin;
+  logic [17:0]           total;
 
   logic                  output_clock;
   logic [2:0]            early_pointer;
@@ -93,7 +98,7 @@ module acs_lane #(
     end
   end
 
-  // A1: penalty add, first compare level
+  // A0: penalty add, first compare level decided
   always_comb begin
     for (int predecessor = 0; predecessor < 8; predecessor++) begin
       penalty[predecessor] = '0;
@@ -106,13 +111,65 @@ module acs_lane #(
   end
 
   for (genvar predecessor = 0; predecessor < 8; predecessor++) begin : add
-    assign candidate[predecessor] = {1'b0, predecessor_metrics[predecessor]} + {5'd0, penalty[predecessor]};
+    assign sum[predecessor] = {1'b0, predecessor_metrics[predecessor]} + {5'd0, penalty[predecessor]};
   end
 
   // the pair compare works on the four addends so that it runs beside the adds
   for (genvar pair = 0; pair < 4; pair++) begin : compare_pair
     assign pair_difference[pair] = 18'(predecessor_metrics[2*pair+1]) + 18'(penalty[2*pair+1]) - 18'(predecessor_metrics[2*pair]) - 18'(penalty[2*pair]);
-    assign pair_upper[pair] = pair_difference[pair][17];
+  end
+
+  clock_gate a1_gate (
+    .clock       (clock),
+    .enable      (a0_valid),
+    .test_enable (test_enable),
+    .gated_clock (a1_clock)
+  );
+
+  always_ff @(posedge a1_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      candidate <= '0;
+    end else begin
+      candidate <= sum;
+    end
+  end
+
+  // each pair decision steers 35 loads, so it is registered twice, once for the best
+  // and once for the runner-up
+  for (genvar copy = 0; copy < 2; copy++) begin : decision_copy
+    (* keep *) logic [3:0] upper_bits;
+
+    (* keep *) always_ff @(posedge a1_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        upper_bits <= '0;
+      end else begin
+        for (int pair = 0; pair < 4; pair++) begin
+          upper_bits[pair] <= pair_difference[pair][17];
+        end
+      end
+    end
+
+    assign pair_upper[copy] = upper_bits;
+  end
+
+  // A1: pair select, second compare level with runner-up
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_best[pair] = pair_upper[0][pair] ? candidate[2*pair+1] : candidate[2*pair];
+      pair_second[pair] = pair_upper[1][pair] ? candidate[2*pair] : candidate[2*pair+1];
+    end
+
+    for (int quad = 0; quad < 2; quad++) begin
+      if (pair_best[2*quad+1] < pair_best[2*quad]) begin
+        level_best[quad] = pair_best[2*quad+1];
+        level_pointer[quad] = {1'b1, pair_upper[0][2*quad+1]};
+        level_second[quad] = (pair_best[2*quad] < pair_second[2*quad+1]) ? pair_best[2*quad] : pair_second[2*quad+1];
+      end else begin
+        level_best[quad] = pair_best[2*quad];
+        level_pointer[quad] = {1'b0, pair_upper[0][2*quad]};
+        level_second[quad] = (pair_best[2*quad+1] < pair_second[2*quad]) ? pair_best[2*quad+1] : pair_second[2*quad];
+      end
+    end
   end
 
   clock_gate a2_gate (
@@ -124,32 +181,18 @@ module acs_lane #(
 
   always_ff @(posedge a2_clock or negedge reset_n) begin
     if (!reset_n) begin
-      pair_best <= '0;
-      pair_second <= '0;
-      pair_pointer <= '0;
+      quad_best <= '0;
+      quad_second <= '0;
+      quad_pointer <= '0;
     end else begin
-      for (int pair = 0; pair < 4; pair++) begin
-        pair_best[pair] <= pair_upper[pair] ? candidate[2*pair+1] : candidate[2*pair];
-        pair_second[pair] <= pair_upper[pair] ? candidate[2*pair] : candidate[2*pair+1];
-      end
-      pair_pointer <= pair_upper;
+      quad_best <= level_best;
+      quad_second <= level_second;
+      quad_pointer <= level_pointer;
     end
   end
 
-  // A2: second and third compare levels with runner-up
+  // A2: third compare level with runner-up, margin
   always_comb begin
-    for (int quad = 0; quad < 2; quad++) begin
-      if (pair_best[2*quad+1] < pair_best[2*quad]) begin
-        quad_best[quad] = pair_best[2*quad+1];
-        quad_pointer[quad] = {1'b1, pair_pointer[2*quad+1]};
-        quad_second[quad] = (pair_best[2*quad] < pair_second[2*quad+1]) ? pair_best[2*quad] : pair_second[2*quad+1];
-      end else begin
-        quad_best[quad] = pair_best[2*quad];
-        quad_pointer[quad] = {1'b0, pair_pointer[2*quad]};
-        quad_second[quad] = (pair_best[2*quad+1] < pair_second[2*quad]) ? pair_best[2*quad+1] : pair_second[2*quad];
-      end
-    end
-
     if (quad_best[1] < quad_best[0]) begin
       final_best = quad_best[1];
       final_pointer = {1'b1, quad_pointer[1]};
@@ -161,6 +204,9 @@ module acs_lane #(
     end
   end
 
+  assign spread = final_second - final_best;
+  assign final_margin = (spread[16:5] != '0) ? 5'd31 : spread[4:0];
+
   clock_gate a3_gate (
     .clock       (clock),
     .enable      (a2_valid),
@@ -171,20 +217,18 @@ module acs_lane #(
   always_ff @(posedge a3_clock or negedge reset_n) begin
     if (!reset_n) begin
       best <= '0;
-      second <= '0;
       best_pointer <= '0;
+      best_margin <= '0;
     end else begin
       best <= final_best;
-      second <= final_second;
       best_pointer <= final_pointer;
+      best_margin <= final_margin;
     end
   end
 
-  // A3: add the normalized emission, saturate, margin
+  // A3: add the normalized emission, saturate
   assign total = {1'b0, best} + normalized_emission;
   assign metric = (total[17:16] != 2'd0) ? 16'hffff : total[15:0];
-  assign spread = second - best;
-  assign best_margin = (spread[16:5] != '0) ? 5'd31 : spread[4:0];
 
   clock_gate output_gate (
     .clock       (clock),
@@ -224,6 +268,6 @@ module acs_lane #(
   end
 
   assert property (@(posedge clock) disable iff (!reset_n) !a3_valid || !total[17]);
-  assert property (@(posedge clock) disable iff (!reset_n) !a3_valid || second >= best);
+  assert property (@(posedge clock) disable iff (!reset_n) !a2_valid || final_second >= final_best);
 
 endmodule

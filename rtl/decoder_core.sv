@@ -39,6 +39,7 @@ module decoder_core #(
   localparam int PINS = 1;
   localparam int READ = 2;
   localparam int E1 = 3;
+  localparam int A0 = 3;
   localparam int A1 = 4;
   localparam int A2 = 5;
   localparam int A3 = 6;
@@ -185,25 +186,26 @@ module decoder_core #(
     end
   end
 
-  // read select copies for the metric store
-  // every copy has its own block with a keep attribute, since synthesis merges registers with equal inputs
+  // read select copies for the metric store, taken in the read cycle because the store
+  // registers them once more for A0. every copy has its own block with a keep
+  // attribute, since synthesis merges registers with equal inputs
   for (genvar copy = 0; copy < 2; copy++) begin : read_copy
     (* keep *) logic slot_bit;
     (* keep *) logic bank_bit;
 
-    (* keep *) always_ff @(posedge stage_clock[E1] or negedge reset_n) begin
+    (* keep *) always_ff @(posedge stage_clock[READ] or negedge reset_n) begin
       if (!reset_n) begin
         slot_bit <= 1'b0;
       end else begin
-        slot_bit <= stage_slot[READ];
+        slot_bit <= stage_slot[PINS];
       end
     end
 
-    (* keep *) always_ff @(posedge stage_clock[E1] or negedge reset_n) begin
+    (* keep *) always_ff @(posedge stage_clock[READ] or negedge reset_n) begin
       if (!reset_n) begin
         bank_bit <= 1'b0;
       end else begin
-        bank_bit <= ~stage_bank[READ];
+        bank_bit <= ~stage_bank[PINS];
       end
     end
 
@@ -214,11 +216,11 @@ module decoder_core #(
   for (genvar copy = 0; copy < 4; copy++) begin : first_copy
     (* keep *) logic first_bit;
 
-    (* keep *) always_ff @(posedge stage_clock[E1] or negedge reset_n) begin
+    (* keep *) always_ff @(posedge stage_clock[READ] or negedge reset_n) begin
       if (!reset_n) begin
         first_bit <= 1'b0;
       end else begin
-        first_bit <= stage_first[READ];
+        first_bit <= stage_first[PINS];
       end
     end
 
@@ -249,7 +251,7 @@ module decoder_core #(
     .test_enable         (test_enable),
     .read_slot           (read_slot),
     .read_bank           (read_bank),
-    .read_cycle          (stage_cycle[E1]),
+    .read_cycle          (stage_cycle[READ]),
     .read_first          (read_first),
     .write_valid         (stage_valid[A2]),
     .write_slot          (stage_slot[A2]),
@@ -303,7 +305,8 @@ module decoder_core #(
       .clock               (clock),
       .reset_n             (reset_n),
       .test_enable         (test_enable),
-      .next_cycle          (stage_cycle[E1]),
+      .next_cycle          (stage_cycle[READ]),
+      .a0_valid            (stage_valid[A0]),
       .a1_valid            (stage_valid[A1]),
       .a2_valid            (stage_valid[A2]),
       .a3_valid            (stage_valid[A3]),
@@ -348,7 +351,7 @@ module decoder_core #(
   assign decoder_busy = (|slot_busy) | (|stage_valid);
 
   // schedule checks
-  assert property (@(posedge clock) disable iff (!reset_n) !(stage_valid[A1] && !stage_first[A1] && stage_valid[A3] && stage_slot[A1] == stage_slot[A3] && stage_bank[A1] != stage_bank[A3]));
+  assert property (@(posedge clock) disable iff (!reset_n) !(stage_valid[A0] && !stage_first[A0] && stage_valid[A3] && stage_slot[A0] == stage_slot[A3] && stage_bank[A0] != stage_bank[A3]));
   assert property (@(posedge clock) disable iff (!reset_n) !(stage_valid[RESULT] && stage_cycle[RESULT] == 4'(32 / ACS_LANES - 1) && stage_valid[A1] && stage_slot[A1] == stage_slot[RESULT]));
   assert property (@(posedge clock) disable iff (!reset_n) !(stage_valid[RESULT] && stage_cycle[RESULT] == 4'(32 / ACS_LANES - 1) && issue_slot == stage_slot[RESULT]));
   assert property (@(posedge clock) disable iff (!reset_n) !(flow_done && !survivor_valid));

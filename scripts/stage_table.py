@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-ROW = re.compile(r"^(E[123]|A[123])\s+(\d+\.\d+)\s+(\S+)\s+(\S+)$")
+ROW = re.compile(r"^(E[123]|A[0123])\s+(\d+\.\d+)\s+(\S+)\s+(\S+)$")
 
 
 def write_rst(path, rows, summary):
@@ -50,13 +50,13 @@ def main():
     lines = result.stdout.splitlines()
     rows = [match.groups() for match in map(ROW.match, lines) if match]
     verdict = [line for line in lines if line.startswith("stage balance:")]
-    if args.rst and len(rows) == 6:
+    if args.rst and len(rows) == 7:
         summary = [line for line in lines if line.startswith("ratio") or "outside" in line]
         write_rst(args.rst, rows, summary + verdict)
 
     if result.returncode != 0:
         return result.returncode
-    if verdict != ["stage balance: PASS"] or len(rows) != 6:
+    if verdict != ["stage balance: PASS"] or len(rows) != 7:
         print("stage_table: openroad ended without a complete table", file=sys.stderr)
         return 1
     return 0

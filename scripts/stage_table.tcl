@@ -7,8 +7,8 @@ foreach stage [dict keys $stages] {
   }
 }
 
-set window_low 5.3
-set window_high 7.4
+set window_low 4.7
+set window_high 6.55
 set ratio_limit 1.4
 
 # slow corner
@@ -134,7 +134,7 @@ if {[llength $rows] > 0} {
   foreach row $rows {
     lassign $row stage delay
     if {$delay < $window_low || $delay > $window_high} {
-      puts [format "%s: %.3f ns lies outside the %.1f to %.1f ns design window" $stage $delay $window_low $window_high]
+      puts [format "%s: %.3f ns lies outside the %.2f to %.2f ns design window" $stage $delay $window_low $window_high]
     }
   }
 }

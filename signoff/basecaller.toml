@@ -22,8 +22,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 3.4]
-output_ns = [0.0, 3.4]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -41,14 +41,15 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# the power goals of release 1.1, at the workload run and the typical corner
+# the power goals of release 2.0, at the workload run and the typical corner: the
+# energy per decision of release 1.1's goals (30.0 and 10.0 mW at 8.47 ns) at 7.5 ns
 [[goal]]
 figure = "power_mw"
-max = 30.0
+max = 33.9
 
 [[goal]]
 figure = "clock_power_mw"
-max = 10.0
+max = 11.3
 
 [[mode]]
 name = "func"
