@@ -302,4 +302,24 @@ module traceback_engine (
     record_overwrite: assert (!(write_request && overwrite));
   end
 
+`ifndef SYNTHESIS
+  // the reset synchronizer starts from an unknown value, so reset_n can read high before
+  // the block has ever been reset. these checks wait for the first reset
+  bit reset_seen = 1'b0;
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the first read of a job fetches the record of its own flow, each step the record one flow back
+  no_flow_zero_record: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+    read_request |-> flow > 9'(phase == DATA))
+    else $error("traceback reads the record of flow 0");
+
+  held_call_not_last: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+    !call_ready && !call_valid |-> !call_last)
+    else $error("the last call of a well stands in the call register while the hold is full");
+`endif
+
 endmodule

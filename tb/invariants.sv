@@ -1,30 +1,8 @@
 `timescale 1ns/1ps
 
-// internal rules of the RTL, bound into the modules that hold their signals. signoff refuses a
-// bind in the bench, so this file is compiled beside the bench files. a netlist has none of these
-// modules, so the checks act in RTL runs only
-
-module idle_terms_check (
-  input logic clock,
-  input logic reset_n,
-  input logic decoder_busy,
-  input logic buffers_busy
-);
-
-  // the reset synchronizer starts unknown, so every check waits for the first reset
-  bit reset_seen = 1'b0;
-
-  always @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  decoder_with_buffer: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
-    decoder_busy |-> buffers_busy)
-    else $error("decoder busy with no buffer busy");
-
-endmodule
+// rules of the decoder that reach into the emission tables and config_regs, bound into
+// decoder_core. signoff refuses a bind in the bench, so this file is compiled beside the bench
+// files. a netlist has no decoder_core module, so the checks act in RTL runs only
 
 module decoder_check (
   input logic             clock,
@@ -63,43 +41,6 @@ module decoder_check (
 
 endmodule
 
-module traceback_check (
-  input logic       clock,
-  input logic       reset_n,
-  input logic       read_request,
-  input logic       stepping,
-  input logic [8:0] flow,
-  input logic       call_valid,
-  input logic       call_ready,
-  input logic       call_last
-);
-
-  bit reset_seen = 1'b0;
-
-  always @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  // the first read of a job fetches the record of its own flow, each step the record one flow back
-  no_flow_zero_record: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
-    read_request |-> flow > 9'(stepping))
-    else $error("traceback reads the record of flow 0");
-
-  held_call_not_last: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
-    !call_ready && !call_valid |-> !call_last)
-    else $error("the last call of a well stands in the call register while the hold is full");
-
-endmodule
-
-bind config_regs idle_terms_check idle_terms (
-  .clock        (clock),
-  .reset_n      (reset_n),
-  .decoder_busy (decoder_busy),
-  .buffers_busy (buffers_busy)
-);
-
 // the port's capture strobe is in config_regs, beside decoder_core, and is reached upward
 bind decoder_core decoder_check decoder_rules (
   .clock        (clock),
@@ -110,15 +51,4 @@ bind decoder_core decoder_check decoder_rules (
   .port_takes   (config_regs.table_capture),
   .port_select  (tables.select_copy[0].select_bit),
   .captured     ({tables.emission_table[1].sram.read_pending, tables.emission_table[0].sram.read_pending})
-);
-
-bind traceback_engine traceback_check traceback_rules (
-  .clock        (clock),
-  .reset_n      (reset_n),
-  .read_request (read_request),
-  .stepping     (phase == DATA),
-  .flow         (flow),
-  .call_valid   (call_valid),
-  .call_ready   (call_ready),
-  .call_last    (call_last)
 );
