@@ -1,42 +1,23 @@
-proc memory_box {group index} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp "${group}\\\\?\\\[${index}\\\\?\\\]" [$inst getName]]} {
-      set box [$inst getBBox]
-      return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-    }
+# every signal pin at its place in the pin table of release 1.2, which the outline, sides
+# and order of later releases keep. the table is written by scripts/pin_table.py
+set table [file join $::env(FLOW_DIR) pins_release_1_2.csv]
+set file [open $table]
+set placed 0
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
+    continue
   }
-  utl::error FLW 911 "memory $group\[$index\] not found"
+  lassign [split $line ,] name direction layer side x_min y_min x_max y_max
+  set width [expr {$x_max - $x_min}]
+  set height [expr {$y_max - $y_min}]
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]] \
+    -pin_size [list $width $height]
+  incr placed
 }
+close $file
 
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  return $names
+if {$placed != [llength [get_ports *]]} {
+  utl::error FLW 913 "$table places $placed pins, the design has [llength [get_ports *]] ports"
 }
-
-# well-signal stream on the west edge, between the facing well buffers
-set upper [memory_box well_buffer 1]
-set lower [memory_box well_buffer 2]
-set_io_pin_constraint -pin_names [port_names s_axis_*] \
-  -region [format "left:%.2f-%.2f" [lindex $lower 3] [lindex $upper 1]]
-
-# call stream on the east edge, across the middle band
-set upper [memory_box survivor_ring 0]
-set lower [memory_box survivor_ring 1]
-set_io_pin_constraint -pin_names [port_names m_axis_*] \
-  -region [format "right:%.2f-%.2f" [lindex $lower 3] [lindex $upper 1]]
-
-# core_clk and its reset below the gap between emission_table[1] and
-# survivor_ring[1], through which the clock tree enters
-set west [memory_box emission_table 1]
-set east [memory_box survivor_ring 1]
-set_io_pin_constraint -pin_names {core_clk core_rst_n} \
-  -region [format "bottom:%.2f-%.2f" [lindex $west 2] [lindex $east 0]]
-
-# register port, cfg_clk and test on the south edge
-set_io_pin_constraint -pin_names [port_names {cfg_clk cfg_rst_n reg_* test_mode scan_*}] -region bottom:*
+utl::info FLW 912 "$placed pins placed from $table"

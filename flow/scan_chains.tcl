@@ -91,51 +91,10 @@ foreach entry $chains {
 }
 set chains $checked
 
-# ports to the south edge below the ends of their chain
-set pin_pitch [expr {int(0.96 * $::scan_dbu)}]
-set ::taken_pins {}
-foreach bterm [$::scan_block getBTerms] {
-  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box yMin] == 0} {
-          lappend ::taken_pins [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-      }
-    }
-  }
-}
-
-proc free_pin_x {x pitch} {
-  set x [expr {round(double($x) / $pitch) * $pitch}]
-  for {set step 0} {$step < 1000} {incr step} {
-    foreach candidate [list [expr {$x + $step * $pitch}] [expr {$x - $step * $pitch}]] {
-      set clear [expr {$candidate > 20 * $pitch && $candidate < [[$::scan_block getDieArea] xMax] - 20 * $pitch}]
-      foreach taken $::taken_pins {
-        if {abs($candidate - $taken) < $pitch} {
-          set clear 0
-        }
-      }
-      if {$clear} {
-        lappend ::taken_pins $candidate
-        return $candidate
-      }
-    }
-  }
-  utl::error FLW 922 "no free pin position near $x"
-}
-
-proc move_pin {name x} {
-  set bterm [$::scan_block findBTerm $name]
-  set bpin [lindex [$bterm getBPins] 0]
-  set box [lindex [$bpin getBoxes] 0]
-  set layer [$box getTechLayer]
-  set half_width [expr {([$box xMax] - [$box xMin]) / 2}]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  odb::dbBPin_destroy $bpin
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer [expr {$x - $half_width}] 0 [expr {$x + $half_width}] $height
-  $bpin setPlacementStatus FIRM
+# the scan ports keep their places in the pin table, so each chain joins its own pair
+proc pin_x {name} {
+  set box [lindex [[lindex [[$::scan_block findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
 # port buffers, placed at the pins and legalized below
@@ -163,10 +122,8 @@ foreach entry $chains {
   lassign $entry clock order
   set in_name "scan_in\[$chain\]"
   set out_name "scan_out\[$chain\]"
-  set in_x [free_pin_x [lindex $order 0 0] $pin_pitch]
-  set out_x [free_pin_x [lindex $order end 0] $pin_pitch]
-  move_pin $in_name $in_x
-  move_pin $out_name $out_x
+  set in_x [pin_x $in_name]
+  set out_x [pin_x $out_name]
 
   # the tie that held scan_out low goes, and its net now carries the chain
   set out_net [[$::scan_block findBTerm $out_name] getNet]

@@ -1,14 +1,18 @@
 """usage: openroad -python -exit scripts/check_floorplan.py FLOORPLAN_ODB PLACED_ODB
        openroad -python -exit scripts/check_floorplan.py --break PLACED_ODB BROKEN_ODB
 
-The limits are the flow settings that make exports from flow/config.mk.
+The limits are the flow settings that make exports from flow/config.mk. The pins are
+held to flow/pins_release_1_2.csv, or to the table that PIN_TABLE names.
 """
 
+import csv
 import os
 import re
 import sys
 
 import odb
+
+import pin_table
 
 TOLERANCE_PCT = 1.0
 MIN_SOUTH_GAP = 40.0
@@ -19,6 +23,9 @@ MASTERS = {
     "survivor_ring": "RM_IHPSG13_1P_512x64_c2_bm_bist",
 }
 EDGES = [("s_axis_", "west"), ("m_axis_", "east"), ("", "south")]
+PIN_TABLE = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow",
+                                          "pins_release_1_2.csv"))
+PIN_TOLERANCE = 0.001
 
 failures = []
 
@@ -215,6 +222,87 @@ def check_pins(block):
     return wrong
 
 
+def read_pin_table(path):
+    with open(path, newline="") as table:
+        lines = [line for line in table if not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    if reader.fieldnames != pin_table.COLUMNS:
+        raise ValueError(f"columns {reader.fieldnames}, wanted {pin_table.COLUMNS}")
+    rows = {}
+    for row in reader:
+        for key in pin_table.COLUMNS[4:]:
+            row[key] = float(row[key])
+        rows[row["name"]] = row
+    if not rows:
+        raise ValueError("no pins")
+    return rows
+
+
+def out_of_order(placed, wanted):
+    """The names of placed that leave a longest common run with wanted."""
+    lengths = [[0] * (len(wanted) + 1) for _ in range(len(placed) + 1)]
+    for i in range(len(placed) - 1, -1, -1):
+        for j in range(len(wanted) - 1, -1, -1):
+            if placed[i] == wanted[j]:
+                lengths[i][j] = lengths[i + 1][j + 1] + 1
+            else:
+                lengths[i][j] = max(lengths[i + 1][j], lengths[i][j + 1])
+    kept, i, j = set(), 0, 0
+    while i < len(placed) and j < len(wanted):
+        if placed[i] == wanted[j]:
+            kept.add(placed[i])
+            i, j = i + 1, j + 1
+        elif lengths[i + 1][j] >= lengths[i][j + 1]:
+            i += 1
+        else:
+            j += 1
+    return [name for name in placed if name not in kept]
+
+
+def check_pin_table(block):
+    path = os.environ.get("PIN_TABLE", PIN_TABLE)
+    try:
+        wanted = read_pin_table(path)
+    except (OSError, ValueError, TypeError) as error:
+        fail(f"pin table {path} cannot be read: {error}")
+        return
+    rows, problems = pin_table.pin_rows(block)
+    for problem in problems.values():
+        fail(problem)
+    placed = {row["name"]: row for row in rows}
+
+    # ports, layers, sides and boxes
+    for name in sorted(set(wanted) - set(placed) - set(problems)):
+        fail(f"port {name} of the pin table is missing")
+    for name in sorted(set(placed) - set(wanted)):
+        fail(f"port {name} is not in the pin table")
+    for row in rows:
+        want = wanted.get(row["name"])
+        if want is None:
+            continue
+        for key in ("direction", "layer", "side"):
+            if row[key] != want[key]:
+                fail(f"port {row['name']} {key} {row[key]}, the pin table has {want[key]}")
+        box = [row[key] for key in pin_table.COLUMNS[4:]]
+        table_box = [want[key] for key in pin_table.COLUMNS[4:]]
+        if any(abs(a - b) > PIN_TOLERANCE + 1e-9 for a, b in zip(box, table_box)):
+            fail(f"port {row['name']} at ({', '.join(f'{v:.3f}' for v in box)}), "
+                 f"the pin table has ({', '.join(f'{v:.3f}' for v in table_box)})")
+
+    # order along each edge, over the ports that both put on it
+    for side in pin_table.SIDES:
+        table_order = sorted((row for row in wanted.values() if row["side"] == side), key=pin_table.position)
+        table_names = [row["name"] for row in table_order]
+        on_side = [row["name"] for row in rows if row["side"] == side and row["name"] in table_names]
+        table_names = [name for name in table_names if name in on_side]
+        for name in out_of_order(on_side, table_names):
+            here, there = on_side.index(name), table_names.index(name)
+            here = f"after {on_side[here - 1]}" if here else "first"
+            there = f"after {table_names[there - 1]}" if there else "first"
+            fail(f"pin order on the {side} edge: {name} is placed {here}, the pin table has it {there}")
+    print(f"pin table {path}: {len(wanted)} pins, {len(rows)} placed signal pins checked")
+
+
 def check_layers(block):
     low, high = setting("MIN_ROUTING_LAYER"), setting("MAX_ROUTING_LAYER")
     for layer in (low, high):
@@ -330,6 +418,7 @@ def check(floorplan_path, placed_path):
     check_macros(db, block, found)
     check_halos(block, found)
     check_pins(block)
+    check_pin_table(block)
     check_layers(block)
     check_scan(block)
     if failures:
@@ -338,10 +427,23 @@ def check(floorplan_path, placed_path):
     print("floorplan check: passed")
 
 
+def pin_box(bterm):
+    box = next(box for bpin in bterm.getBPins() for box in bpin.getBoxes())
+    return box.getTechLayer(), box
+
+
+def reshape(bterm, layer, shape):
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            odb.dbBox_destroy(box)
+        odb.dbBox_create(bpin, layer, *shape)
+
+
 def break_copy(placed_path, broken_path):
     """One fault of each kind: a moved and a turned macro, a narrow south gap, a pin on
-    the wrong edge, a cell in a keep-out, a flop without scan, and a chain that mixes
-    clocks and ends on a synchronizer's first stage."""
+    the wrong edge, a pin one track off its place, two pins swapped, a cell in a
+    keep-out, a flop without scan, and a chain that mixes clocks and ends on a
+    synchronizer's first stage."""
     db, block = load(placed_path)
     dbu = block.getDbUnitsPerMicron()
     found = memories(block)
@@ -354,11 +456,25 @@ def break_copy(placed_path, broken_path):
     turned.setOrient("MX")
     die = block.getDieArea()
     bterm = next(bterm for bterm in block.getBTerms() if bterm.getName().startswith("m_axis_tdata"))
-    for bpin in bterm.getBPins():
-        for box in bpin.getBoxes():
-            odb.dbBox_destroy(box)
-        layer = db.getTech().findLayer("Metal3")
-        odb.dbBox_create(bpin, layer, die.xMin(), die.yMax() // 2, die.xMin() + 400, die.yMax() // 2 + 200)
+    reshape(bterm, db.getTech().findLayer("Metal3"),
+            (die.xMin(), die.yMax() // 2, die.xMin() + 400, die.yMax() // 2 + 200))
+
+    moved = block.findBTerm("reg_req")
+    layer, box = pin_box(moved)
+    grid = block.findTrackGrid(layer)
+    if pin_table.side_of(die, box) in ("north", "south"):
+        step = (grid.getGridPatternX(0)[2], 0)
+    else:
+        step = (0, grid.getGridPatternY(0)[2])
+    reshape(moved, layer,
+            (box.xMin() + step[0], box.yMin() + step[1], box.xMax() + step[0], box.yMax() + step[1]))
+
+    tvalid, tlast = block.findBTerm("s_axis_tvalid"), block.findBTerm("s_axis_tlast")
+    (valid_layer, valid_box), (last_layer, last_box) = pin_box(tvalid), pin_box(tlast)
+    valid_shape = (valid_box.xMin(), valid_box.yMin(), valid_box.xMax(), valid_box.yMax())
+    reshape(tvalid, last_layer, (last_box.xMin(), last_box.yMin(), last_box.xMax(), last_box.yMax()))
+    reshape(tlast, valid_layer, valid_shape)
+
     table = found[("emission_table", 0)].getBBox()
     victim = next(inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced())
     victim.setLocation(table.xMin(), table.yMin() - 2 * dbu)
