@@ -54,10 +54,11 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
-# stages A1 and A3 are repaired to 0.4 and 0.5 ns inside the clock, so that they
-# end within the architecture's 7.4 ns window once routed (flow/stages.tcl). run
-# final-2 left A1 at the general 0.1 ns and routed it at 7.523 ns
-export STAGE_SETUP_MARGIN = A1 0.4 A3 0.5
+# stages A0 and A3 are repaired to 0.3 and 0.2 ns inside the clock, so that they end
+# within the architecture's 6.55 ns window once routed (flow/stages.tcl). run
+# route-a0 repaired A3 and E3 to 0.4 and 0.3 ns and routed them at 5.88 and 5.90 ns,
+# and A0 at the general 0.1 ns at 6.650 ns
+export STAGE_SETUP_MARGIN = A0 0.3 A3 0.2
 # repair_design works to 80% of the slew and capacitance limits, since the routed
 # wires load the memory pins more than the estimate (run route-1: 0.07 pF on
 # A_DOUT against 0.064 pF, and 0.61 ns at A_DIN against 0.6 ns)
@@ -87,7 +88,12 @@ export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_TREE_BUF = sg13g2_buf_8
 export CTS_SINK_BUF = sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
-export MEMORY_CLOCK_LEAD = 0.8
+# each memory is clocked ahead of the registers' mean by a lead of its own, which
+# splits the setup slack of its read data evenly with that of its inputs, within
+# the hold margin on both sides (flow/cts_post.tcl). this is the largest lead. at
+# 7.5 ns the even split asks 2.5 to 3.1 ns, which took the register mean from 2.6
+# to 5.0 ns and cost the input ports 0.23 ns through the derates on that latency
+export MEMORY_CLOCK_LEAD = 1.2
 # run route-2 repaired hold to 0.1 ns at the tree and at global route and read
 # 0.021 ns at sign-off's fast corner, on a scan path between two gated clock
 # branches of the metric store

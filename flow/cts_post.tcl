@@ -9,6 +9,7 @@ source /opt/signoff/sdc.tcl
 # branch balance
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
+balance_branches placement
 
 proc add_buffer {name x y input_net {master ""}} {
   if {$master eq ""} {
@@ -128,27 +129,117 @@ foreach pin $::memory_clock_pins {
 }
 set_propagated_clock [all_clocks]
 
+# memory leads
+
+# worst slack of the paths that start or end at a memory, at one corner
+proc memory_path_slack {cell side delay corner} {
+  set ends [find_timing_paths $side $cell -path_delay $delay -corner $corner \
+    -group_path_count 1 -endpoint_path_count 1]
+  set slacks [lmap end $ends {sta::time_sta_ui [$end slack]}]
+  if {[llength $slacks] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+proc memory_slacks {clock_pin} {
+  set cell [get_cells -of_objects [get_pins $clock_pin]]
+  set slacks {}
+  dict set slacks read_setup [memory_path_slack $cell -from max slow]
+  dict set slacks input_setup [memory_path_slack $cell -to max slow]
+  foreach corner {slow fast} {
+    dict set slacks read_hold_$corner [memory_path_slack $cell -from min $corner]
+    dict set slacks input_hold_$corner [memory_path_slack $cell -to min $corner]
+  }
+  return $slacks
+}
+
+# an earlier memory clock gains its read data as much setup slack as it takes from
+# its inputs, so the lead moves by half their difference. it stops where the hold of
+# either side would fall under the margin at a corner, since past that point hold
+# repair takes back on that side what the move gives it. a move at the slow corner
+# is scaled to the fast one by the ratio of the memory's own arrivals
+proc memory_shift {slacks ratios margin} {
+  set read [dict get $slacks read_setup]
+  set input [dict get $slacks input_setup]
+  if {$read eq "" || $input eq ""} {
+    return 0.0
+  }
+  set shift [expr {($input - $read) / 2.0}]
+  set low -1e9
+  set high 1e9
+  foreach corner {slow fast} {
+    set ratio [dict get $ratios $corner]
+    set hold [dict get $slacks input_hold_$corner]
+    if {$hold ne ""} {
+      set low [expr {max($low, ($margin - $hold) / $ratio)}]
+    }
+    set hold [dict get $slacks read_hold_$corner]
+    if {$hold ne ""} {
+      set high [expr {min($high, ($hold - $margin) / $ratio)}]
+    }
+  }
+  if {$low > $high} {
+    return [expr {($low + $high) / 2.0}]
+  }
+  return [expr {min(max($shift, $low), $high)}]
+}
+
+proc memory_slack_text {slacks} {
+  set words {}
+  foreach {key label} {read_setup read input_setup inputs} {
+    set value [dict get $slacks $key]
+    lappend words [expr {$value eq "" ? "$label none" : [format "%s %+.3f" $label $value]}]
+  }
+  foreach corner {slow fast} {
+    foreach {key label} {read_hold read input_hold inputs} {
+      set value [dict get $slacks ${key}_$corner]
+      lappend words [expr {$value eq "" ? "$label none" : [format "%s %+.3f" $label $value]}]
+    }
+  }
+  lassign $words read input read_slow input_slow read_fast input_fast
+  return "setup $read, $input ns (slow); hold $read_slow, $input_slow ns (slow), $read_fast, $input_fast ns (fast)"
+}
+
 # balance
 
-# the latest memory sets the lead. when it arrives later than the lead allows,
-# buffers go between the port and the register tree, which moves the mean. the
-# others then get buffers at the start of their chains until each is within
-# 50 ps of the lead. a buffer is taken as 120 ps until a round has measured it,
-# and counts are rounded down so that a memory is not pushed past the lead
+# each memory's lead before the register mean is set once, in the first round, from
+# its own setup and hold slacks at that round's arrivals. a later memory than its
+# lead allows is made up by buffers between the port and the register tree, which
+# moves the mean. the others then get buffers at the start of their chains until
+# each is within 50 ps of its lead. a buffer is taken as 120 ps until a round has
+# measured it, and counts are rounded down so that a memory is not pushed past its
+# lead. MEMORY_CLOCK_LEAD caps the lead
 set stage_delay 0.12
 set trunk_start [[$::memory_block findInst memory_clock_trunk_0] findITerm A]
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set leads {}
 set last_round 6
 for {set round 1} {$round <= $last_round} {incr round} {
   estimate_parasitics -placement
   set mean [register_mean slow]
-  set target [expr {$mean - $lead}]
   set times {}
   dict for {label entry} $branches {
     dict set times $label [arrival [lindex $entry 1] slow]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $times]]
-  utl::info FLW 931 [format "round %d: register mean %.3f ns, memories %.3f to %.3f ns, target %.3f ns" \
-    $round $mean [tcl::mathfunc::min {*}[dict values $times]] $latest $target]
+
+  if {$round == 1} {
+    dict for {label entry} $branches {
+      set slacks [memory_slacks [lindex $entry 1]]
+      set ratios [dict create slow 1.0 fast [expr {[arrival [lindex $entry 1] fast] / [dict get $times $label]}]]
+      set shift [memory_shift $slacks $ratios $hold_margin]
+      set wanted [expr {$mean - [dict get $times $label] + $shift}]
+      dict set leads $label [expr {min($wanted, $lead)}]
+      utl::info FLW 933 [format "%s: lead %.3f ns, wanted %.3f ns, at %.3f ns: %s" $label \
+        [dict get $leads $label] $wanted [expr {$mean - [dict get $times $label]}] [memory_slack_text $slacks]]
+    }
+  }
+
+  set lateness [tcl::mathfunc::max {*}[lmap label [dict keys $branches] {
+    expr {[dict get $times $label] - ($mean - [dict get $leads $label])}
+  }]]
+  utl::info FLW 931 [format "round %d: register mean %.3f ns, memories %.3f to %.3f ns, latest %+.3f ns from its lead" \
+    $round $mean [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]] $lateness]
   if {[info exists delayed] && [dict size $delayed] > 0} {
     set measured {}
     dict for {label count} $delayed {
@@ -162,8 +253,8 @@ for {set round 1} {$round <= $last_round} {incr round} {
     break
   }
 
-  if {$latest > $target + 0.05} {
-    set count [expr {int(ceil(($latest - $target) / $stage_delay))}]
+  if {$lateness > 0.05} {
+    set count [expr {int(ceil($lateness / $stage_delay))}]
     set loads [lsearch -all -inline -not -exact [$port_net getITerms] $trunk_start]
     insert_delay register_clock_delay_$round $port_net $loads $count $pin_x $root_y
     utl::info FLW 932 "round $round: $count buffers ahead of the register tree"
@@ -171,7 +262,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
   }
 
   dict for {label entry} $branches {
-    set early [expr {$target - [dict get $times $label]}]
+    set early [expr {$mean - [dict get $leads $label] - [dict get $times $label]}]
     set count [expr {int(floor($early / $stage_delay))}]
     if {$early > 0.05 && $count > 0} {
       set first [[$::memory_block findInst memory_clock_${label}_0] findITerm A]
@@ -183,6 +274,10 @@ for {set round 1} {$round <= $last_round} {incr round} {
   if {[dict size $delayed] == 0} {
     break
   }
+}
+dict for {label entry} $branches {
+  utl::info FLW 934 [format "%s: lead %.3f ns once balanced: %s" $label \
+    [expr {$mean - [dict get $times $label]}] [memory_slack_text [memory_slacks [lindex $entry 1]]]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -222,6 +317,9 @@ foreach corner {slow fast} {
     set time [arrival [lindex $entry 1] $corner]
     puts $report [format "  %-18s %.3f ns, %.3f ns before the mean" $label $time [expr {$mean - $time}]]
   }
+}
+dict for {label entry} $branches {
+  puts $report [format "%-18s %s" $label [memory_slack_text [memory_slacks [lindex $entry 1]]]]
 }
 
 # registers on port paths against the mean of their clock

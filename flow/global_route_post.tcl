@@ -1,3 +1,12 @@
+# branch balance on the router's parasitics
+
+# the branches were balanced on placement parasitics after the tree, and the
+# router's wires move them apart again, most at the fast corner's hold
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_balance.tcl]
+set_propagated_clock [all_clocks]
+balance_branches global_routing
+
 # fanout limit
 
 # timing repair at global route can leave nets over the library's fanout of 8,

@@ -7,6 +7,16 @@
 # (LAYER_PARASITICS_FILE) and scales the capacitance of each of its lines
 set ::rc_scale {slow 1.12 fast 0.88}
 
+# the platform's Metal5 capacitance (0.086 fF/um) is half what the kit's extraction
+# gives, and the global router puts most long nets there, so the global-route
+# estimate of nets over 400 um came out 14% under their extracted capacitance on the
+# median and 45% under at the 90th percentile. these nominal values (pF/um) are a
+# least-squares fit of extracted wire capacitance to routed length per layer, over
+# the 3,777 signal nets of a routed database that span more than 100 um. with them
+# the same nets come out 0 to 6% over on the median and 18 to 24% under at the 90th
+# percentile, which the slew and capacitance margins cover
+set ::rc_layer_capacitance {Metal2 1.547e-4 Metal3 1.606e-4 Metal4 1.452e-4 Metal5 1.66e-4}
+
 proc rc_corners {} {
   return [sta::scenes]
 }
@@ -22,6 +32,11 @@ proc rc_apply {} {
       continue
     }
     set command [string trim $line]
+    set index [lsearch -exact $command -layer]
+    if {$index >= 0 && [dict exists $::rc_layer_capacitance [lindex $command [expr {$index + 1}]]]} {
+      set layer [lindex $command [expr {$index + 1}]]
+      lset command [expr {[lsearch -exact $command -capacitance] + 1}] [dict get $::rc_layer_capacitance $layer]
+    }
     foreach {corner scale} $::rc_scale {
       # a session with one corner (the stage table) takes the slow factors
       if {$corner ni $corners && !($corners eq {default} && $corner eq "slow")} {
