@@ -223,8 +223,8 @@ A3 in cycle ``I + 6``, so the recursion takes 4 of its 8 allowed cycles. A slot'
 flow is issued ``2T`` cycles later, and its first read, at ``I + 2T + 3``, comes ``T - 2``
 cycles after the last write of the flow before ends (``I + T + 5``). Subtracting ``m`` in the emission
 path rather than in A3 keeps A3 short. The running minimum of a flow issued from ``I0`` is
-complete at the end of cycle ``I0 + T + 6``, and the next flow of the slot uses it in E3
-at ``I0 + 2T + 5``, so with four lanes it has 5 cycles to spare. Stage A0 was added for
+complete at the end of cycle ``I0 + T + 6``, and the next flow of the slot selects it for
+E2 at ``I0 + 2T + 4``, so with four lanes it has 5 cycles to spare (13 with two). Stage A0 was added for
 release 2.0 (see Speed grade of release 2.0) and leaves both of these unchanged, because
 A0 runs beside E1 and A3 stays in cycle ``I + 6``.
 
@@ -615,15 +615,21 @@ between its root buffer and its branch buffer (``flow/clock_balance.tcl``), wher
 stop with the gate, until its registers' mean arrival at the slow corner is within half
 a stage of the arrival that 85% of the clock's registers reached before balancing.
 
-The eight macros' clock pins hang on a branch of their own that reaches them about
-0.8 ns before the registers' mean arrival, because their input hold time is up to
-1.05 ns at the slow corner and their input setup allows the early edge. The lead is set
-by that hold time, not by the read path. Release 1.0 kept +0.11 ns of hold at the macro
-pins at the fast corner and +0.21 ns at the slow corner with it, so a shorter lead would
-need hold buffers on the macro inputs. The branch is padded with ``sg13g2_buf_2`` stages
-where a macro would otherwise be clocked more than 50 ps before its lead, and with
-``sg13g2_buf_8`` stages ahead of the register tree where the latest macro would be clocked
-after it. Registers on port paths stay within 500 ps of the mean arrival. ``cfg_clk``
+The eight macros' clock pins hang on a branch of their own, and each macro is clocked
+ahead of the registers' mean arrival by a lead of its own (``flow/cts_post.tcl``). The
+lead splits the setup slack of the macro's read data evenly with that of its inputs,
+within the hold margin at both corners, and is at most 1.2 ns (``MEMORY_CLOCK_LEAD``).
+At 7.5 ns the even split asks 2.5 to 3.1 ns, because the inputs have about 6 ns of
+slack. A lead that large took the registers' mean arrival from 2.65 to 5.09 ns in a
+trial, and the derates on that latency cost the ``s_axis`` capture 0.23 ns, so every
+macro sits at the cap, with its read data 0.8 to 1.9 ns inside the clock after global
+route. The inputs' hold time (up to 1.05 ns at the slow corner) bounds the lead from
+below. The branch is padded with ``sg13g2_buf_2`` stages where a macro would otherwise
+be clocked more than 50 ps before its lead, and with ``sg13g2_buf_8`` stages ahead of the
+register tree where the latest macro would be clocked after it. After global route the
+branches are balanced again towards the median, on global-route parasitics, by adding
+``sg13g2_buf_1`` stages to early branches and taking balance buffers out of late ones
+(``flow/clock_balance.tcl``). Registers on port paths stay within 500 ps of the mean arrival. ``cfg_clk``
 stays in the south channel with the ``cfg_clk`` side of the register port.
 
 Timing closure
@@ -642,14 +648,21 @@ Margin                 Value       Reason
 =====================  ==========  ========================================================
 setup, after the tree  0.1 ns      global routing cost 0.18 ns of setup slack (run route-1)
 and at global route
-setup, stage A3        0.5 ns      A3 measured 7.78 ns at placement against the 7.4 ns
-                                   window, by extra uncertainty at its end registers only
+setup, stages A0, A3   0.3, 0.2    run route-a0 routed A0 at 6.650 ns against the 6.55 ns
+                       ns          window with the general margin, by extra uncertainty
+                                   at the stage's end registers only
 hold                   0.15 ns     repaired to 0.1 ns, run route-2 kept 0.021 ns at
                                    sign-off's fast corner on a scan path between two
                                    gated branches of the metric store
 slew and capacitance   80% of the  routed pins of the macros reached 0.67 ns and 83 fF
                        limit       against 0.6 ns and 64 fF (run route-1)
 =====================  ==========  ========================================================
+
+The global-route estimate takes the capacitance of Metal2 to Metal5 from a fit of
+extracted wire capacitance to routed length (0.145 to 0.166 fF/um nominal, over 3,777
+nets longer than 100 um of a routed database of release 1.2), because the platform gives
+Metal5 0.086 fF/um and long nets, which the router puts there, came out up to 45% under
+their extracted load. With the fit the same nets come out within 0 to 6% on the median.
 
 A macro output whose farthest load lies more than 150 um from the pin gets a
 ``sg13g2_buf_4`` at the pin after placement, kept from later repair by a dont-touch

@@ -1,6 +1,6 @@
 # every signal pin at its place in the pin table of release 1.2, which the outline, sides
 # and order of later releases keep. the table is written by scripts/pin_table.py
-set table [file join $::env(FLOW_DIR) pins_release_1_2.csv]
+set table [file join [file dirname [info script]] pins_release_1_2.csv]
 set file [open $table]
 set placed 0
 foreach line [split [read $file] "\n"] {
@@ -17,7 +17,13 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-if {$placed != [llength [get_ports *]]} {
-  utl::error FLW 913 "$table places $placed pins, the design has [llength [get_ports *]] ports"
+set signals 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signals
+  }
+}
+if {$placed != $signals} {
+  utl::error FLW 913 "$table places $placed pins, the design has $signals signal ports"
 }
 utl::info FLW 912 "$placed pins placed from $table"

@@ -134,7 +134,12 @@ if {[llength $rows] > 0} {
   foreach row $rows {
     lassign $row stage delay
     if {$delay < $window_low || $delay > $window_high} {
-      puts [format "%s: %.3f ns lies outside the %.2f to %.2f ns design window" $stage $delay $window_low $window_high]
+      set message [format "%s: %.3f ns lies outside the %.2f to %.2f ns design window" $stage $delay $window_low $window_high]
+      puts $message
+      # the window holds after closure, so only extracted timing is held to it
+      if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+        lappend failures $message
+      }
     }
   }
 }
