@@ -129,12 +129,19 @@ clean-flow:
 SIGNOFF_CONFIG = signoff/basecaller.toml
 PLACED_ODB = $(RESULTS)/3_place.odb
 
-.PHONY: model-test signoff-function signoff-early fanout stages ci
+.PHONY: model-test signoff-function function-nominal signoff-early fanout stages ci
 model-test:
 	python3 -m pytest -q model
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+
+# the locked register master takes 8.47 ns as the nominal core_clk period, so its
+# registers run fails at any other. this configuration runs bench, coverage and mutants
+# with a copy of it at the period of design.json, which no release accepts
+function-nominal:
+	scripts/nominal_period
+	signoff run signoff/basecaller_nominal.toml --only bench,coverage,mutants --out build/signoff/nominal -j 4
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j 4
@@ -172,9 +179,14 @@ lint-lanes:
 	scripts/lint_lanes 4 2
 
 # the testbench from random initial values, every run at several seeds and at the first
-# clock's period of design.json. the decoder rules of tb/invariants.sv bind into the rtl,
-# which signoff's bench may not, so that file is compiled here beside the bench
-BENCH_SEEDS = scripts/bench_seeds --jobs 4 --work $(VERIF)/seeds --with tb/invariants.sv
+# clock's period of design.json. the decoder rules of tb/invariants.sv and the stage A0
+# checks of tests/a0_check.sv bind into the rtl, which signoff's bench may not, so those
+# files are compiled here beside the bench
+# registers is listed as a miss at 7.5 ns (signoff/pending): every seed must fail with
+# the locked register-port model's one fault and nothing else
+REGISTERS_MISS = registers=0 of 16 reads were raised once the port was ready
+BENCH_SEEDS = scripts/bench_seeds --jobs 4 --work $(VERIF)/seeds --with tb/invariants.sv --with tests/a0_check.sv \
+  --known-miss "$(REGISTERS_MISS)"
 
 bench-seeds:
 	$(BENCH_SEEDS) --seeds 20 --seeds-for registers=40 --seeds-for core_reset=40 --seeds-for cfg_reset=40
@@ -190,6 +202,9 @@ verif-selftest:
 	grep -q 'lint_lanes: ACS_LANES=8 FAIL' $(VERIF)/selftest_lanes.log
 	! $(BENCH_SEEDS) --runs workload --seeds 1 --timeout 0.1 --logs $(VERIF)/selftest_seeds > $(VERIF)/selftest_seeds.log 2>&1
 	grep -q 'seed 1: timed out after 0.1 s' $(VERIF)/selftest_seeds.log
+	! scripts/bench_seeds --jobs 4 --work $(VERIF)/seeds --with tb/invariants.sv --with tests/a0_check.sv \
+	  --known-miss "workload=no such fault" --runs workload --seeds 1 --logs $(VERIF)/selftest_miss > $(VERIF)/selftest_miss.log 2>&1
+	grep -q 'seed 1: passed, but the run is listed as a miss' $(VERIF)/selftest_miss.log
 	rm -rf $(VERIF)/selftest_rtl
 	mkdir -p $(VERIF)/selftest_rtl
 	cp rtl/*.sv $(VERIF)/selftest_rtl/
@@ -197,6 +212,18 @@ verif-selftest:
 	! scripts/bench_seeds --jobs 4 --work $(VERIF)/selftest_assertions \
 	  --rtl $(VERIF)/selftest_rtl --runs registers --seeds 1 > $(VERIF)/selftest_assertions.log 2>&1
 	grep -q 'decoder busy with no buffer busy' $(VERIF)/selftest_assertions.log
+	rm -rf $(VERIF)/selftest_pattern
+	mkdir -p $(VERIF)/selftest_pattern
+	cp rtl/*.sv $(VERIF)/selftest_pattern/
+	sed -i "s/first_bits\[half\] ? 8'hff/first_bits[half] ? 8'hdf/" $(VERIF)/selftest_pattern/metric_store.sv
+	! scripts/bench_seeds --jobs 4 --work $(VERIF)/selftest_a0 --with tests/a0_check.sv \
+	  --rtl $(VERIF)/selftest_pattern --runs workload --seeds 1 > $(VERIF)/selftest_a0.log 2>&1
+	grep -q 'a0_check: A0 read of state 1 is 57311, expected 65535' $(VERIF)/selftest_a0.log
+	mkdir -p build/function/selftest
+	grep -v 'localparam real CORE_PERIOD = 8.47;' tb/reg_master.sv > build/function/selftest/reg_master.sv
+	! scripts/nominal_period --reg-master build/function/selftest/reg_master.sv --out build/function/selftest \
+	  > $(VERIF)/selftest_nominal.log 2>&1
+	grep -q "nominal_period: FAIL, 'localparam real CORE_PERIOD = 8.47;' occurs 0 times" $(VERIF)/selftest_nominal.log
 
 SCAN_SIM = scripts/scan_sim --odb $(ROUTED_ODB) --chains $(RESULTS)/scan_chains.txt
 
@@ -213,7 +240,7 @@ scan-sim-selftest: finish
 # side by side, each in its own order
 .PHONY: ci-function ci-flow
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck bench-seeds-ci verif-selftest signoff-function
+	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck bench-seeds-ci verif-selftest signoff-function function-nominal
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest

@@ -363,3 +363,105 @@ proved equivalent, 2 set aside), with the survivors 12, 16, 36, 100 and 110 of t
 above, and coverage reached 99.2% of lines and 98.8% of branches. No mutant fell in the
 lines that the change adds. CI runs this draw on every landing (``make eco-function``), and
 the draw of release 1.1's locked RTL runs in ``make signoff``.
+
+Release 2.0 (stage A0, ``core_clk`` at 7.5 ns)
+-----------------------------------------------
+
+At 7.5 ns the locked register master holds no access to its settled rule, and
+``registers`` fails with no mutant on (``tb/README.rst``, Nominal period). Sign-off's
+coverage and mutant checks of ``signoff/basecaller.toml`` then stop before they draw:
+
+.. code-block:: text
+
+   OPEN  mutants      0 of 1 items passed, 118 s
+           error run: with no mutant on, run test=registers of basecaller_tb does not pass on the RTL as Yosys reads it: BENCH FAIL cycle 23501: 0 of 16 reads were raised once the port was ready
+
+The draw of the 2.0 RTL was therefore taken with ``make function-nominal``, which runs
+bench, coverage and mutants of ``signoff/basecaller_nominal.toml`` with the register master
+copied at 7.5 ns. A first run with that copy and the locked bench alone caught 26 of 30
+over all modules (survivors 12, 14, 16 and 37) and 18 of 20 in control logic (100 and
+110). The extra bench ``traceback_queue_tb`` was then added for survivor 14:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 528 s
+   note: survivor 12 (all): rtl/decoder_core.sv:351: decoder_core.sequencer.slot_busy[0] stuck at 0 in '|slot_busy', in the logic of config_regs.decoder_busy (Yosys's $reduce_or, pin A, bit 0 of 2)
+   note: survivor 16 (all): rtl/sram_256x64.sv:38: decoder_core.tables.emission_table[0].sram.read_pending is never reset
+   note: survivor 37 (all): rtl/metric_store.sv:114: bit 5 of a constant inverted in 'first_bits[half] ? 8'hff : entry[8*half +: 8]', in the logic of decoder_core.store.read_metrics (Yosys's $mux, pin B, bit 5 of 8)
+   note: survivor 100 (control): rtl/emission_tables.sv:35: decoder_core.sequencer.issue_valid stuck at 1 in 'issue_valid | access', in the logic of decoder_core.tables.emission_table[1].load
+   note: survivor 110 (control): rtl/traceback_engine.sv:258: traceback.engine[1].unit.call_valid stuck at 1 in 'call_valid && !call_ready', in the logic of traceback.engine[1].unit.call_valid
+
+===============================  ===================  ===============================
+Figure                           Locked bench alone   With ``traceback_queue_tb``
+===============================  ===================  ===============================
+Caught, all modules (bar 26)     26 of 30             27 of 30 (26 by the locked
+                                                      bench, 6 proved equivalent,
+                                                      2 set aside)
+Caught, control logic (bar 14)   18 of 20             18 of 20 (3 proved equivalent,
+                                                      2 set aside)
+Lines and branches covered       99.2%, 98.8%         99.2% (1021 of 1029), 98.8%
+                                                      (414 of 419)
+===============================  ===================  ===============================
+
+The eleven runs of the locked bench take 16.3 s together, and each run of
+``traceback_queue_tb`` about 1.5 s.
+
+Sign-off counts an extra bench for mutants but not at a release, where the locked bench
+alone gives 26 of 30 over all modules and meets the bar with no margin.
+
+Survivor 14
+~~~~~~~~~~~
+
+Mutant 14 clears the final flag of a job when it moves from entry 2 to entry 1 of the job
+queue of engine 0. That happens only when the engine pops with three jobs waiting and a
+final job in entry 2. The runs of the locked bench reach three waiting jobs in engine 1
+only (``traceback_jobs``, ``length_sweep`` and ``mixed_lengths``), and at most one in
+engine 0. ``traceback_queue_tb`` starts each group of the ``traceback_jobs`` wells at a
+chosen phase of the slot schedule, and at phase 0 engine 0 holds the final jobs of the
+100-flow well and of two 4-flow wells behind the block job of flow 95. The mutant turns
+the third into a block job, which never writes the last call of its well, and the bench
+stops on its watchdog. The mutant's own command
+(``mutants/runs/14.log.cmd``) gives:
+
+.. code-block:: text
+
+   RUN traceback queue, resume phase 0, core_clk period 7.500 ns
+   BENCH FAIL watchdog at cycle 73444, source 52 of 541 beats, sink 102 of 1082 beats, wells 4 in and 3 out
+
+The same command with ``+signoff_mutant=150`` (no mutant) and with ``+resume_phase=8``
+ends in ``BENCH PASS``. On the RTL with the assertions, a copy whose entry 1 drops the
+flag in both engines stops at ``no_flow_zero_record`` in the engine of the phase.
+
+Survivor 37
+~~~~~~~~~~~
+
+Mutant 37 sets bit 5 of the low byte of the flow 0 pattern of one state outside phase
+class 0, so that state reads 65503 instead of 65535 at flow 0 and at no other flow. It is
+the mutant 36 of the draws on release 1.1 under a new number, since ``metric_store`` has
+not changed since commit 65d053d. The argument above still holds with stage A0. The pair
+decision and the candidates of A0 are exact 17-bit sums, so every state in classes 0, 1
+and 3 keeps its best candidate from class 0 (at most 4095), its pointer, and a margin of 31.
+A state in class 2 can change its best and margin at flow 0, but its metric stays at
+65503 or above, no job reads the record of flow 0, and from flow 1 every state takes its
+best and runner-up from candidates of at most 24765. No test at the ports can therefore
+catch it.
+
+A copy of the RTL with the low byte of the pattern at 0xdf in all 24 states outside class
+0 passed all eleven runs with ``tb/invariants.sv`` and the register master at 7.5 ns, and
+both runs of ``traceback_queue_tb``. ``tests/a0_check.sv``, which compares every A0 read of the store
+with the pattern, stops at once on such a copy (``make verif-selftest``):
+
+.. code-block:: text
+
+   a0_check: A0 read of state 1 is 57311, expected 65535 (slot 1 cycle 0 first 1)
+
+Weakness of the mutant runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant runs simulate the RTL as Yosys reads it, without assertions, and they
+build only the bench files of ``design.json`` and of ``[[extra_bench]]``. The rules that
+moved into the RTL (``decoder_with_buffer``, ``no_flow_zero_record``,
+``held_call_not_last``) therefore catch no mutant there, and neither do the checkers that
+``scripts/bench_seeds`` binds from ``tb/invariants.sv`` and ``tests/a0_check.sv``.
+Survivors 12, 16, 37, 100 and 110 rest on written arguments whose rules are checked only
+in the seeded runs of the unmutated RTL.

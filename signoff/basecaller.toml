@@ -107,3 +107,10 @@ reason = "read data and error held while the acknowledge level is high; the cfg 
 what = "constant_output"
 names = ["m_axis_tdata[9]", "m_axis_tdata[10]", "m_axis_tdata[11]", "m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]", "m_axis_tdata[25]", "m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
 reason = "bits 15:9 and 31:25 of a call beat are zero by the interface specification"
+
+# the wells of traceback_jobs with each group started at phases 0 and 8 of the slot
+# schedule, so that each engine in turn holds three final jobs in its queue
+[[extra_bench]]
+top = "traceback_queue_tb"
+files = ["tb/axis_source.sv", "tb/axis_sink.sv", "tb/reg_master.sv", "tests/traceback_queue_tb.sv"]
+plusargs = ["+resume_phase=0", "+resume_phase=8"]
