@@ -6,9 +6,12 @@ to S3. The clock tree of release 1.1 (the specification, Clocking) was reviewed 
 was built into the release, and added C1 to C7. The engineering change of release 1.2
 (the specification, Engineering change of release 1.2) was reviewed with the requirements,
 its plan, the RTL patch and the extracted cones, against a trial of the change on the
-routed database, and added E1 to E7. Every finding is carried by the specification. The
-last column names the testbench run (``+test=...``), the check or the run record that
-covers it.
+routed database, and added E1 to E7. The speed grade of release 2.0 and its new stage
+(the specification, Speed grade of release 2.0) were reviewed with the requirements and
+the plan, worked through the RTL and a placed database at 7.5 ns (run place-a0, and the
+same database after its clock tree), and added F1 to F15. Every finding up to E7 is
+carried by the specification, and F1 to F7 are not yet. The last column names the
+testbench run (``+test=...``), the check or the run record that covers it, or "open".
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +314,148 @@ covers it.
      - ``eco/well_count/`` holds both patches, ``make eco-sources`` applies them, and the
        patched testbench has the run.
      - sign-off ``design`` and ``bench`` of the change
+   * - F1
+     - Stage A0 ends outside the window with no margin of its own. Placed at 7.5 ns it
+       measured 6.569 ns with ideal clocks and 6.585 ns after the clock tree, against the
+       window's 6.55 ns, with +0.100 ns of setup slack on the decision copies. The flow
+       repairs A3 and E3 to margins of their own but not A0. With the 0.4 ns that routed
+       wires and propagated clocks add to a stage by the plan's own estimate, A0 ends near
+       6.97 ns, above the 6.63 ns budget, as A1 and A2 of release 1.2 were judged to do at
+       6.47 and 6.48 ns placed. E3 (6.450 ns) and A3 (6.411 ns) are within 0.15 ns of the
+       window's edge at placement.
+     - serious
+     - A0 is repaired to a stage margin of at least A3's. If repair cannot bring it inside
+       the window, the sign of the pair difference is resolved in A1 from a carry-save
+       difference registered in A0, since A1 has +1.35 ns after the clock tree. The speed
+       grade is claimed only from a routed stage table inside the window.
+     - open (stage table of a routed and extracted database with propagated clocks)
+   * - F2
+     - The 6.63 ns stage budget rests on the share of one path of run final-6 (0.870 ns).
+       After the clock tree at 7.5 ns the share beside the least-slack path of each stage
+       is 0.709 ns (E1) to 0.976 ns (A3), 0.911 ns for A0. A3 launches from the emission
+       lanes through five balance stages and is captured on a store branch with one, which
+       costs 0.43 ns of skew. A3 then has 6.524 ns and A0 6.589 ns, so a stage at the
+       window's 6.55 ns edge fails on A3's end registers. The window's own ratio holds
+       (6.55 / 4.7 = 1.394).
+     - moderate
+     - The budget of each stage is taken from the measured share at its end registers, or
+       the window ends at 6.52 ns (4.66 ns at the low edge keeps the ratio), and the store's
+       branches are balanced against the emission lanes.
+     - open
+   * - F3
+     - Clocking gives one memory lead of about 0.8 ns, set by input hold and not by the
+       read path, while Speed grade of release 2.0 sets each lead from its own read and
+       input paths, and ``flow/cts_post.tcl`` moves each lead by half the difference of
+       those slacks up to 3.5 ns. The reviewed database was built with the 0.8 ns lead
+       (0.741 to 0.868 ns at the slow corner, 0.339 to 0.381 ns at the fast). From its
+       slacks the new rule gives ``survivor_ring[1]`` a lead of 0.748 + (5.125 - 0.483) / 2
+       = 3.07 ns, made by delaying the register tree by about 2.3 ns, which no run has
+       measured and the integration notes do not show.
+     - moderate
+     - One rule in both sections. The 0.8 ns lead already gives the reads +0.483 to +1.376
+       ns after the clock tree, so the lead stays 0.8 ns, or else a clock tree run with the
+       new rule records the leads, the insertion delay and the macro hold at both corners.
+     - open
+   * - F4
+     - The integration notes (Timing at the ports, and the resets) still give release
+       1.2's 5.5 ns for ``s_axis``, 3.8 ns for ``m_axis``, 3.4 ns for scan and 8.47 ns reset
+       bounds, against 4.875, 3.375, 3.0 and 7.5 ns in the constraints. The front end's bus
+       crosses the die with no spare flop stage, so its delay does not shrink with the
+       period. A chip that keeps 5.5 and 3.8 ns leaves +0.018 ns at the ``s_axis`` capture
+       and +0.039 ns at ``m_axis_tready`` after the clock tree, before routing.
+     - moderate
+     - The notes give the budgets of release 2.0 and state that the front end must deliver
+       ``s_axis`` 0.625 ns sooner and the call sink take ``m_axis`` 0.425 ns sooner than in
+       release 1.2.
+     - open
+   * - F5
+     - The plan gives each pair decision about 35 loads and registers it twice. Synthesis
+       gave each copy 35 or 36 loads (about 71 a decision), and placement cloned every copy
+       again (32 flops) to 18 or 19 loads. The limit holds only through the clone step, and
+       the count of 6,332 flops leaves out the 181 placement clones (6,513 placed). Every
+       other steering register is within the limit: read copies 17 and 18 loads, the
+       store's bank copies 23, length copies 5 and 6, the read cycle's slot cycle 22.
+     - minor
+     - The specification gives 35 loads a copy and four copies of each decision after
+       placement, or the RTL registers four copies with ``keep``.
+     - register fanout report of the placed database (none of 6,513 registers over 24
+       loads), clone record of the run
+   * - F6
+     - Pipeline says that the next flow of a slot uses the running minimum in E3 at
+       ``I0 + 2T + 5``. The emission lanes form ``o - m`` in E2 and register it at the end
+       of ``I0 + 2T + 4``, which is what leaves 5 spare cycles with four lanes (13 with two).
+       At E3 there would be 6.
+     - minor
+     - The text gives E2 at ``I0 + 2T + 4``.
+     - ``length_sweep``, ``workload`` (the normalized metrics against the model)
+   * - F7
+     - ``scripts/stage_table.tcl`` prints the window as "4.7 to 6.5 ns" and passes with A0
+       at 6.569 ns outside it, so a stage outside the window is never flagged, although the
+       plan requires every stage inside it after closure.
+     - minor
+     - The window is printed to two decimals, and a stage outside it fails the table when
+       the table is taken from a routed database.
+     - open
+   * - F8
+     - Flow 0 through A0. The flow 0 flag is registered from the pin stage at the end of
+       ``I + 1``, again in the store at the end of ``I + 2``, and the initial pattern is
+       read in A0 at ``I + 3``. A well of one flow cannot be formed (a well is whole beats
+       of four flows), and 4-flow wells run back to back in one slot.
+     - none
+     - Holds. With the flow 0 copies or the length copies taken one cycle late, as in
+       release 1.2, both runs fail.
+     - ``traceback_jobs``, ``length_sweep``
+   * - F9
+     - A core reset alone and a cfg reset alone with A0 to A3 full. Every new flop resets
+       asynchronously with the core, and the cfg reset reaches no decoder flop.
+     - none
+     - Holds. 4 of the 29 core resets of ``core_reset`` and 14 of the 46 cfg resets of
+       ``cfg_reset`` came with A0 to A3 full, and both runs passed.
+     - ``core_reset``, ``cfg_reset``
+   * - F10
+     - The running minimum with the new stage, ready from ``I0 + T + 7`` and used from
+       ``I0 + 2T + 4``.
+     - none
+     - Holds with 5 cycles to spare at four lanes and 13 at two (T = 16). Both lane
+       counts passed ``length_sweep`` and ``ties_and_limits`` at 7.5 ns.
+     - ``length_sweep`` at four lanes, open at two lanes (the testbench elaborates four)
+   * - F11
+     - The best, pointer, margin and ``e - m`` that meet in A3, and the penalties selected
+       in A0, at every slot cycle.
+     - none
+     - Holds. A3 adds the ``e - m`` of its own state and flow at every ``t`` from 0 to 7,
+       and the penalties follow the state in A0.
+     - ``workload``, ``length_sweep``, ``ties_and_limits``
+   * - F12
+     - Port budgets at 7.5 ns: 2.625 ns inside the block for ``s_axis`` and 4.125 ns for
+       ``m_axis``.
+     - none
+     - Holds. After the clock tree the ``s_axis`` capture has +0.643 ns, ``s_axis_tready``
+       +1.548, ``m_axis_tready`` +0.464 and the ``m_axis`` outputs +2.635 ns. The plan's
+       placed figures for the capture and ``m_axis_tready`` are 1.08 and 1.00 ns higher,
+       because hold repair added a 0.70 ns delay cell on the ``s_axis`` inputs, and with
+       propagated clocks the worst ``m_axis_tready`` path ends on a clock gate's enable.
+     - open (routed sign-off)
+   * - F13
+     - SRAM read at the slow corner against the capture register, and the lead of each
+       macro.
+     - none
+     - Holds. Placed with ideal clocks the reads have -0.083 to +0.790 ns, and with the
+       0.8 ns lead +0.483 to +1.376 ns, so the reads need at most 0.27 ns of lead before
+       routing by lead less slack. Input hold at the fast corner is +0.134 to +0.165 ns with 0.34 to 0.38 ns
+       of lead there, so hold still sets the lead.
+     - open (routed sign-off)
+   * - F14
+     - Hold at the fast corner on the new and moved flops.
+     - none
+     - Holds after the clock tree, with the worst hold slack into the candidates at
+       +0.386 ns, the decision copies +0.497, the quad registers +0.271, the margin +0.338
+       and the read, flow 0 and length copies +0.214 to +0.561. Paths from them have
+       +0.102 ns or more.
+     - open (routed sign-off)
+   * - F15
+     - Scan chains with 256 more flops.
+     - none
+     - Holds. The 6,419 ``core_clk`` flops form seven chains of 917 and the 94 ``cfg_clk``
+       flops the eighth, 45.9 us a load at 50 ns.
+     - open (scan shift simulation of the stitched netlist)

@@ -198,23 +198,29 @@ against sign-off's bar of 150 ps.
 Both resets are active low and asserted asynchronously. ``core_rst_n`` is released
 through a two-stage synchronizer on ``core_clk`` and another on ``cfg_clk``, and
 ``cfg_rst_n`` through one on ``cfg_clk``. The constraints bound each reset from its pin
-to one period of its clock (8.47 ns and 20 ns, clock latency ignored) and check no hold
+to one period of its clock (7.5 ns and 20 ns from release 2.0, 8.47 ns and 20 ns before,
+clock latency ignored) and check no hold
 time on it. ``core_rst_n`` also resets both stream interfaces, so the front end that
 drives ``s_axis`` and the sink on ``m_axis`` must be reset with it.
 
 Timing at the ports
 -------------------
 
-=============  ======================  =====================================
-Ports          Clock                   Budget outside the block
-=============  ======================  =====================================
-``s_axis_*``   ``core_clk``            5.5 ns (65% of the period), both ways
-``m_axis_*``   ``core_clk``            3.8 ns (45%), both ways
-``reg_*``      ``cfg_clk``             8.0 ns (40%), both ways
-``scan_*``     either, functional      3.4 ns on ``core_clk`` (chains 0 to 6),
-                                       8.0 ns on ``cfg_clk`` (chain 7)
-every port     either (shift, 50 ns)   20 ns
-=============  ======================  =====================================
+=============  ======================  =============================================
+Ports          Clock                   Budget outside the block, release 2.0 (1.2)
+=============  ======================  =============================================
+``s_axis_*``   ``core_clk``            4.875 ns (65% of 7.5 ns), was 5.5 ns, both ways
+``m_axis_*``   ``core_clk``            3.375 ns (45%), was 3.8 ns, both ways
+``reg_*``      ``cfg_clk``             8.0 ns (40%), both ways, unchanged
+``scan_*``     either, functional      3.0 ns on ``core_clk`` (chains 0 to 6), was
+                                       3.4 ns, and 8.0 ns on ``cfg_clk`` (chain 7)
+every port     either (shift, 50 ns)   20 ns, unchanged
+=============  ======================  =============================================
+
+Release 2.0 keeps the same shares of a shorter period, so the front end that drives
+``s_axis`` must deliver it 0.625 ns sooner than for release 1.2, and the call sink must
+take ``m_axis`` 0.425 ns sooner. A chip that keeps release 1.2's 5.5 and 3.8 ns leaves
+the block almost nothing at its ``s_axis`` capture and ``m_axis_tready`` (review F4).
 
 The first three rows are the specification's limits. The budgets count from the mean
 clock arrival at the block's registers. Inputs are characterized with an

@@ -1,0 +1,98 @@
+Speed grade of release 2.0
+==========================
+
+These runs take the block from 8.47 to 7.5 ns (the specification, Speed grade of release
+2.0). All of them ran at 8 threads, each in its own build folder, none of which started
+empty: explore-1 and route-2 ran in the checkout's build folder over databases of
+earlier runs, and place-a0 and route-a0 in a copy of the checkout. Every stage of each
+run was rebuilt, since the RTL or the constraints had changed.
+
+Explore-1: release 1.2's RTL at 7.5 ns
+--------------------------------------
+
+Synthesis and placement of release 1.2's RTL (the change folded in) with the 7.5 ns
+constraints, to see which paths the new period breaks. The flow's repair brought every
+pipeline stage under the clock with ideal clocks:
+
+.. code-block:: text
+
+   E1 5.916  E2 6.108  E3 6.202  A1 6.467  A2 6.479  A3 6.360   ratio 1.095
+   worst slack max -0.08   (well_buffer read data; survivor_ring read data -0.07)
+
+Only the SRAM read captures missed, which a clock lead mends. The A stages held +0.31
+to +0.51 ns with ideal clocks, which the 0.4 ns that propagated clocks and routed wires
+added to a stage in final-6 would use up. This decided the new stage A0.
+
+Place-a0: the new stage
+-----------------------
+
+The RTL with A0 (commit 6795181) at placement: 48,312 cells after synthesis (47,338 for
+release 1.2's RTL), 6,332 flops (6,076), and a design area of 1,413,404 um2 with the
+macros against 1,399,398.
+
+.. code-block:: text
+
+   E1 6.201  E2 5.695  E3 6.450  A0 6.569  A1 5.294  A2 6.147  A3 6.411   ratio 1.241
+   A0: 6.569 ns lies outside the 4.7 to 6.5 ns design window
+
+A0 carries the select, about 3.2 ns from the store's read copies, and the 18-bit pair
+difference, about 3.3 ns. A1 has about 1.2 ns in hand. The review's F1 took A0 as
+serious for this reason.
+
+Route-a0: first routed database at 7.5 ns
+-----------------------------------------
+
+The same database carried through the clock tree, routing and the ECO stage with the
+flow of release 1.2 (memory lead 0.8 ns, stage margins A3 0.4 and E3 0.3 ns) and the
+pins placed by release 1.2's region constraints, not by the pin table. The flow's own
+figures:
+
+.. code-block:: text
+
+   4_1_cts    worst slack max 0.10   worst slack min 0.10   tns max 0.00
+   5_1_grt    worst slack max -0.07  worst slack min 0.10   tns max -0.14
+   5_4_eco    before: worst slack max -0.03  min -0.02;  3 capacitance violations
+   5_4_eco    after:  worst slack max 0.03   min 0.01;   6 cells new or resized, 16 nets routed again
+
+``signoff run signoff/basecaller.toml`` with every check but the function checks, the
+goals and the record (run signoff-a0, 22 checks) passed all 22:
+
+=============================================  =========================================
+Figure                                          Route-a0
+=============================================  =========================================
+Setup slack, func, slow / typical / fast        +0.031 / +1.371 / +1.736 ns
+Hold slack, func, fast / typical / slow         +0.006 / +0.082 / +0.174 ns
+Setup slack, shift, slow                        +5.481 ns
+Power, workload at typical, clock network       28.67 mW, 6.67 mW
+Port registers from the mean (core_clk)         232 ps (``core_reset.first_stage``)
+Clock-pin slew at typical                       102.7 ps
+Placed cells, cell area                         50,754, 823,718 um2
+Static drop                                     0.071% on VDD, 0.070% on VSS
+DRC (862 rules), LVS, antennas, router          0, clean, 0, 0
+=============================================  =========================================
+
+The stage table of its extracted database:
+
+.. code-block:: text
+
+   E1 5.980  E2 5.795  E3 5.901  A0 6.650  A1 5.686  A2 6.094  A3 5.875   ratio 1.169
+   A0: 6.650 ns lies outside the 4.70 to 6.55 ns design window
+   stage balance: FAIL
+
+(The FAIL line is from the table of commit 7d1e900, which fails an extracted stage
+outside the window; at the time of the run the table only printed it.) A0 kept only
+the general 0.1 ns margin and routed 0.1 ns over the window, while A3 and E3, repaired
+to 0.4 and 0.3 ns, came out at 5.88 and 5.90 ns. The next run gives A0 a margin of 0.3
+ns and A3 0.2 ns, and drops E3's. Hold at the fast corner was +0.006 ns at an SRAM data
+input (``traceback.survivor_ring[1]``), the least of any release, with the uniform 0.8 ns
+lead. The database's pins are not release 1.2's, so it cannot be released.
+
+.. image:: route_a0.png
+
+Route-2
+-------
+
+RTL of commit c37d6d3, flow of commit 7d1e900: pins placed from
+``flow/pins_release_1_2.csv``, scan chains joined to the fixed scan pins, a lead per
+memory capped at 1.2 ns, the branches balanced again on global-route parasitics, the
+fitted layer capacitance, and the margins A0 0.3 and A3 0.2 ns.
