@@ -5,6 +5,17 @@ The ``basecaller`` macro is a flat hard block with eight SRAMs, placed four time
 chip. This document gives what the chip needs to place, connect, time and power it. The
 ports and their behaviour are in the interface specification.
 
+Release 2.0, not yet signed off, takes the block to ``core_clk`` 7.5 ns with release 1.2's
+ports, pins, outline, supply pins and register map. What changes at the ports is the
+budgets at 7.5 ns (Timing at the ports) and nothing else: the pins are placed from
+release 1.2's pin table, which the floorplan check holds the database to. Inside, the
+ACS lanes have a fourth stage (Pipeline stages), the memories are clocked early by a lead
+of their own, and the figures of run route-2 are these: setup +0.385 ns and hold
++0.043 ns at the block's worst paths, 29.10 mW in the workload run at the
+typical corner with 7.20 mW in the clock network, and a mean ``core_clk`` arrival
+of 2.921 ns at the slow corner. The figures below that name final-5 or final-6
+are release 1.2's.
+
 The signed-off database of release 1.2 is that of run final-6 in the flow variant
 ``well_count``: release 1.1's routed database with the engineering change of release 1.2
 (``runs/eco_1_2.rst``). Nothing changed at the ports: the names, directions, pin shapes,
@@ -270,91 +281,78 @@ slow corner, meets them with any path delay.
 Pipeline stages
 ---------------
 
-The specification limits the worst-path delay of the longest stage from E1 to A3 to 1.4
-times that of the shortest. The table below is the hand-off table of run final-5. It was
-printed by ``scripts/stage_table.py`` in ``make signoff`` on the final database with its
-own SPEF (``6_final.spef``), at the slow corner with ``constraints/func.sdc``, the wires
-at 1.12 times their nominal capacitance and propagated clocks. A stage's delay is the
-data arrival at the D pin of its end register less the launching clock's arrival at the
-start flip-flop, derated by 5% and with clock-to-output included. Only flip-flops launch,
-so the SRAM read is not counted. The end registers of each stage are listed in
-``flow/stages.tcl``.
+The specification limits the worst-path delay of the longest stage from well-signal read
+to metric write to 1.4 times that of the shortest, and keeps each stage inside a window
+(4.7 to 6.55 ns at 7.5 ns, 5.3 to 7.4 ns at 8.47 ns). The table below is the table of
+release 2.0's run route-2. It was printed by ``scripts/stage_table.py`` in ``make signoff``
+on the final database with its own SPEF (``6_final.spef``), at the slow corner with
+``constraints/func.sdc``, the wires at 1.12 times their nominal capacitance and
+propagated clocks. A stage's delay is the data arrival at the D pin of its end register
+less the launching clock's arrival at the start flip-flop, derated by 5% and with
+clock-to-output included. Only flip-flops launch, so the SRAM read is not counted. The
+end registers of each stage are listed in ``flow/stages.tcl``. Stage A0 runs beside E1.
 
-=====  ==========  ==============================================================================  ==============================================================================
-Stage  Delay (ns)  Start of the worst path                                                         End of the worst path
-=====  ==========  ==============================================================================  ==============================================================================
-E1     5.801       ``well_buffers.well_buffer[2].sram.read_data[1]$_DFF_PN0_``                     ``decoder_core.lane_pair[2].emission_unit.late_clip$_DFF_PN0_``
-E2     5.848       ``decoder_core.lane_pair[3].emission_unit.late_below$_DFF_PN0_``                ``decoder_core.lane_pair[3].emission_unit.square[20]$_DFF_PN0_``
-E3     6.231       ``decoder_core.lane_pair[2].emission_unit.late_weight[1]$_DFF_PN0_``            ``decoder_core.lane_pair[2].emission_unit.normalized_emission[15]$_DFF_PN0_``
-A1     7.209       ``decoder_core.store.read_copy[0].bank_bit$_DFF_PN0__clone1``                   ``decoder_core.lane_pair[1].acs_unit.pair_second[4]$_DFF_PN0_``
-A2     6.818       ``decoder_core.lane_pair[1].acs_unit.pair_best[51]$_DFF_PN0_``                  ``decoder_core.lane_pair[1].acs_unit.second[9]$_DFF_PN0_``
-A3     6.350       ``decoder_core.lane_pair[2].emission_unit.normalized_emission[1]$_DFF_PN0_``    ``decoder_core.store.metrics[2029]$_DFF_PN0_``
-=====  ==========  ==============================================================================  ==============================================================================
+=====  ==========  ==================================================================================  ==================================================================================
+Stage  Delay (ns)  Startpoint                                                                          Endpoint
+=====  ==========  ==================================================================================  ==================================================================================
+E1     5.878       decoder_core.lane_pair[3].emission_unit.buffer_select[1]$_DFF_PN0__clone1           decoder_core.lane_pair[3].emission_unit.late_clip$_DFF_PN0_
+E2     5.629       decoder_core.lane_pair[2].emission_unit.late_below$_DFF_PN0_                        decoder_core.lane_pair[2].emission_unit.square[16]$_DFF_PN0_
+E3     5.974       decoder_core.lane_pair[0].emission_unit.late_weight[2]$_DFF_PN0_                    decoder_core.lane_pair[0].emission_unit.normalized_emission[15]$_DFF_PN0_
+A0     6.088       decoder_core.store.read_copy[0].bank_bit$_DFF_PN0__clone1                           decoder_core.lane_pair[1].acs_unit.decision_copy[0].upper_bits[0]$_DFF_PN0__clone1
+A1     5.356       decoder_core.lane_pair[0].acs_unit.decision_copy[0].upper_bits[2]$_DFF_PN0__clone1  decoder_core.lane_pair[0].acs_unit.quad_best[19]$_DFF_PN0_
+A2     5.984       decoder_core.lane_pair[2].acs_unit.quad_best[1]$_DFF_PN0_                           decoder_core.lane_pair[2].acs_unit.best_margin[2]$_DFF_PN0_
+A3     6.010       decoder_core.lane_pair[2].emission_unit.normalized_emission[1]$_DFF_PN0_            decoder_core.store.metrics[292]$_DFF_PN0_
+=====  ==========  ==================================================================================  ==================================================================================
 
-The longest stage is A1 at 7.209 ns and the shortest E1 at 5.801 ns, a ratio of 1.243
-against the specification's 1.4, and the script ended with ``stage balance: PASS``. Every
-stage lies inside the 5.3 to 7.4 ns window that the specification (Stage balance) sets
-for each stage, A1 with 0.191 ns to spare, because the flow repairs A1's end registers
-to 0.4 ns of setup slack. Run final-2 had routed A1 at 7.523 ns, above the window, and
-release 1.0 (run final-3) had A1 at 7.289 ns and a ratio of 1.274.
+The longest stage is A0 at 6.088 ns and the shortest A1 at 5.356 ns, a ratio of 1.137,
+and every stage lies inside the window, A0 with 0.46 ns to spare. The flow repairs A0's
+end registers to 0.3 ns of setup slack and A3's to 0.2 ns. Run route-a0, without A0's
+margin, had routed it at 6.650 ns (``runs/speed_2_0.rst``).
+
+Release 1.2's table (run final-5, at 8.47 ns, three ACS stages) had A1 at 7.209 ns,
+A2 6.818, A3 6.350, E1 5.801, E2 5.848 and E3 6.231 ns, a ratio of 1.243.
 
 Cloned registers
 ----------------
 
-Registers that drove more than 24 loads at placement were cloned by location in the
-placement stage of run try-a1, whose database run final-3 took over, and their record is
-the hand-off table of cloned registers. ``flow/clone.tcl`` wrote it as
-``clone_record.csv``. Loads are counted through buffers and inverters. Slack is setup
-slack at the slow corner with ``constraints/func.sdc``, parasitics estimated from
-placement and ideal clocks, with the A1 end registers at 0.65 ns and the A3 end
-registers at 0.75 ns of setup uncertainty as the flow repairs them. The figure before is
-taken before the first round, and the figure after once the copies are buffered and
-legally placed, ahead of the setup repair that follows. Q slack is the worst path
-through the register's output, and D slack the worst path into its input. In run
-final-3, ``scripts/fanout_report.tcl`` then read the record against the final database
-in ``make signoff`` and wrote the state of each cloned register in the final netlist as
+Registers that drove more than 24 loads at placement are cloned by location in the
+placement stage, and in release 2.0 their record is that of run route-2.
+``flow/clone.tcl`` wrote it as ``clone_record.csv``. Loads are counted through buffers and
+inverters. Slack is setup slack at the slow corner with ``constraints/func.sdc``,
+parasitics estimated from placement and ideal clocks, with the stage margins of the flow
+in. The figure before is taken before the first round, and the figure after once the
+copies are buffered and legally placed, ahead of the setup repair that follows. Q slack
+is the worst path through the register's output, and D slack the worst path into its
+input. ``scripts/fanout_report.tcl`` then read the record against the final database in
+``make signoff`` and wrote the state of each cloned register in the final netlist as
 ``clone_state.csv`` (copies present, largest fanout of a copy).
 
-Both files are kept in ``runs/`` as ``runs/clone_record.csv`` and
-``runs/clone_state.csv``. They are generated files, copied unchanged from the reports of
-run final-3, one row per cloned register under the header line that the generator
-writes. The table below sums them by register group (``lane_pair[*].`` left out of the
-emission names).
+Both files are kept in ``runs/`` as ``runs/clone_record_2_0.csv`` and
+``runs/clone_state_2_0.csv``, generated files copied unchanged from the reports of run
+route-2, one row per cloned register under the header line that the generator writes.
+Release 1.2's are ``runs/clone_record.csv`` and ``runs/clone_state.csv`` (run final-3).
+The table below sums release 2.0's by register group (``lane_pair[*].`` left out of the
+lane names). 139 registers were cloned, every copy is present in the final netlist, and
+no register of the 6,513 drives more than 24 loads. The pair decisions of stage A0 are
+registered twice in the RTL and each copy was cloned again, since each drove 35 or 36
+loads (review F5).
 
-=================================================  =========  ======  ========  ========  =============  =============  =========
-Register group                                     Count      Clones  Fanout    Fanout    Worst Q slack  Worst D slack  Largest
-                                                                      before    after     before, after  before, after  fanout in
-                                                                                          (ns)           (ns)           final
-                                                                                                                        netlist
-=================================================  =========  ======  ========  ========  =============  =============  =========
-``decoder_core.store.read_copy[*].bank_bit``       32         64      65        23        0.312, 0.281   5.586, 5.563   23
-``decoder_core.store.read_copy[*].slot_bit``       32         32      33        17        0.231, 0.260   5.117, 4.912   17
-``emission_unit.late_weight[*]``                   18         18      26 to 37  14 to 19  1.923, 1.770   7.496, 7.175   19
-``emission_unit.buffer_select[*]``                 8          12      33 to 65  17 to 23  2.076, 2.352   7.366, 7.030   23
-``traceback.engine[*].unit.margin_select[*]``      4          5       27 to 54  14 to 24  0.927, -0.114  2.821, 2.363   24
-``decoder_core.tables.select_copy[*].select_bit``  2          4       65        23        4.712, 5.092   6.977, 6.063   23
-``decoder_core.tables.select_copy[*].half_bit``    2          2       33        17        4.502, 5.012   6.704, 6.235   17
-``decoder_core.read_copy[*].bank_bit`` (round 2)   2          4       49        17        5.586, 5.563   6.217, 5.834   17
-``decoder_core.read_copy[*].slot_bit`` (round 2)   2          2       33 to 35  17 to 18  5.117, 4.912   7.406, 6.372   18
-``decoder_core.control[7].held_slot``              1          1       29        15        4.957, 4.527   7.507, 6.180   15
-``call_output.read_buffer[0]``                     1          1       37        19        4.146, 4.245   7.529, 7.413   19
-all                                                104        145     26 to 65  14 to 24  0.231, -0.114  2.821, 2.363   24
-=================================================  =========  ======  ========  ========  =============  =============  =========
-
-The first round cloned 100 registers and the second round 4, the read selects of the
-metric store, whose loads the first round's clones had raised. Of the 104 registers, 63
-got one clone and 41 got two. The largest loss of Q slack was 1.520 ns, on
-``traceback.engine[1].unit.margin_select[2]`` (2.149 to 0.629 ns). The only negative
-figure, -0.114 ns on ``traceback.engine[0].unit.margin_select[2]``, was taken before the
-setup repair that follows the clone step, which ended the placement stage at a worst
-slack of +0.18 ns. In the final netlist all 104 registers have every copy, no copy
-drives more than 24 loads, and the fanout report over all 6,188 registers found none
-over 24 (``fanout: PASS``, 138 antenna diodes not counted as loads).
-
-The record differs from that of run final-2 only in the Q slack of the 64 read selects of
-the metric store, which is 0.4 ns lower before and after, because they launch A1 paths
-and A1's end registers now carry 0.4 ns more setup uncertainty. The clone state equals
-final-2's.
+========================================================  =====  ======  =============  ============  ================================  ================================  ===============================
+Register group                                            Count  Clones  Fanout before  Fanout after  Worst Q slack before, after (ns)  Worst D slack before, after (ns)  Largest fanout in final netlist
+========================================================  =====  ======  =============  ============  ================================  ================================  ===============================
+``decoder_core.acs_unit.decision_copy[*].upper_bits[*]``  32     32      36             19            1.478, 1.639                      0.373, -0.186                     19
+``decoder_core.store.read_copy[*].bank_bit``              32     64      65             23            0.309, -0.186                     4.467, 4.277                      23
+``decoder_core.store.read_copy[*].slot_bit``              32     32      33             17            0.436, 0.236                      4.236, 4.748                      17
+``decoder_core.emission_unit.late_weight[*]``             22     22      37             19            0.722, 0.451                      6.518, 6.206                      19
+``decoder_core.emission_unit.buffer_select[*]``           8      12      65             23            0.752, 1.044                      6.459, 6.075                      23
+``traceback.engine[*].unit.margin_select[*]``             3      5       57             20            1.025, -0.005                     2.281, 1.928                      20
+``decoder_core.tables.select_copy[*].half_bit``           2      2       33             17            3.866, 4.237                      5.851, 5.346                      17
+``decoder_core.tables.select_copy[*].select_bit``         2      4       65             23            3.722, 3.878                      6.132, 5.223                      23
+``decoder_core.read_copy[*].bank_bit``                    2      4       49             17            4.467, 4.277                      5.822, 4.032                      17
+``decoder_core.read_copy[*].slot_bit``                    2      2       34             18            4.236, 4.748                      6.285, 4.732                      18
+``call_output.read_buffer[*]``                            1      1       37             19            3.340, 3.444                      6.557, 6.376                      19
+``decoder_core.control[*].held_slot``                     1      1       29             15            3.988, 4.331                      6.555, 5.242                      15
+========================================================  =====  ======  =============  ============  ================================  ================================  ===============================
 
 Test
 ----
@@ -362,7 +360,8 @@ Test
 In functional operation ``test_mode`` and ``scan_en`` are held at 0. In scan shift both
 are 1 and both resets are held at 1, and in test mode the reset synchronizers are
 bypassed, so the resets act from their pins. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``, and both pins sit on the south edge below the ends of their chain.
+``scan_out[i]``, and both pins sit on the south edge. From release 2.0 they keep release
+1.2's positions, and each chain is joined to its own pair of pins.
 
 =====  ==========  ===========  ============================  =============================
 Chain  Clock       Flip-flops   ``scan_in`` position (um)     ``scan_out`` position (um)

@@ -1,3 +1,15 @@
+Release 2.0 (not released)
+==========================
+
+Release 2.0 is to close release 1.2's function, register map, modes, outline and pins at
+``core_clk`` 7.5 ns (133 MHz), with a fourth stage in the ACS lanes (the specification,
+Speed grade of release 2.0). It is not released. Its run route-2 met every layout and
+timing check of sign-off (``runs/speed_2_0.rst``), but the locked testbench's
+``registers`` run fails at 7.5 ns, because the locked register-port model counts settled
+accesses only at 8.47 ns, so bench, coverage, mutants and gate-level runs stand open in
+``signoff/pending`` and no release run can pass. No recorded sign-off from a clean
+checkout has been run for it. Release 1.2 stands.
+
 Release 1.2
 ===========
 

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design at 8.47 ns. Timing is at the slow
+Each row is one run of the flow on the full-size design, at 8.47 ns up to release-3 and at
+7.5 ns from explore-1 on. Timing is at the slow
 corner with ``constraints/func.sdc`` (5% derates, 250 ps setup uncertainty); before the
 clock tree the clocks are ideal and parasitics are estimated from placement. From run
 route-2 on, wires are taken at sign-off's slow-corner factor of 1.12. Area is the
@@ -240,3 +241,43 @@ standard-cell area without macros.
      - 0 (sign-off)
      - 797,946
      - ``eco_1_2.rst``, ``doc/release.rst``
+   * - explore-1
+     - 6795181 constraints with release 1.2's RTL (3a63cd7)
+     - placement
+     - -0.08 (SRAM read captures; every stage met)
+     - -0.83
+     - not run
+     - not run
+     - not run
+     - 731,595
+     - ``speed_2_0.rst``
+   * - place-a0
+     - 6795181
+     - placement
+     - -0.08 (SRAM read captures)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 745,601
+     - ``speed_2_0.rst``
+   * - route-a0
+     - 6795181, flow of release 1.2 at 7.5 ns
+     - ECO stage and GDS
+     - +0.031 (sign-off, slow)
+     - 0
+     - +0.006 (sign-off, fast)
+     - 0 (global route)
+     - 0 (sign-off, 862 rules)
+     - 823,718
+     - ``speed_2_0.rst``
+   * - route-2
+     - 7d1e900
+     - ECO stage, GDS and ``make signoff``
+     - +0.385 (sign-off, slow)
+     - 0
+     - +0.043 (sign-off, fast)
+     - 0 (global route)
+     - 0 (sign-off, 862 rules)
+     - 823,030
+     - ``speed_2_0.rst``

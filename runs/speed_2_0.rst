@@ -96,3 +96,54 @@ RTL of commit c37d6d3, flow of commit 7d1e900: pins placed from
 ``flow/pins_release_1_2.csv``, scan chains joined to the fixed scan pins, a lead per
 memory capped at 1.2 ns, the branches balanced again on global-route parasitics, the
 fitted layer capacitance, and the margins A0 0.3 and A3 0.2 ns.
+The flow's own figures:
+
+.. code-block:: text
+
+   4_1_cts    worst slack max 0.10   worst slack min 0.10   tns max 0.00
+   4_1_cts    FLW-0933 every memory at the 1.2 ns cap (wanted 2.57 to 3.13 ns)
+   5_1_grt    worst slack max 0.06   worst slack min 0.10   tns max 0.00, overflow 0
+   5_1_grt    core_clk after fast: arrivals 1.189 to 1.321 ns, deviation 0.016 ns
+   5_4_eco    before: worst slack max 0.38  min 0.04;  1 capacitance violation
+   5_4_eco    after:  worst slack max 0.38  min 0.04;  1 cell resized, 0 violations
+
+``make signoff NUM_CORES=8`` on that database: the project's own scripts all passed
+(floorplan and pin check, stage table, fanout report, scan shift of all eight chains,
+four-state reset check, views check and its self-test), and ``signoff run`` ended in
+SIGNOFF FAIL with 25 checks passed. The failed check was ``record``, whose
+``runs/signoff.csv`` still holds release 1.2's figures at 8.47 ns, and bench, coverage,
+mutants and gate-level runs stood open under the rows of ``signoff/pending`` for the
+locked ``registers`` run. The record row was added to ``signoff/pending`` after the run.
+
+=============================================  ==================  ==================
+Figure                                          Route-a0            Route-2
+=============================================  ==================  ==================
+Setup slack, func, slow / typical / fast (ns)   +0.031 / +1.371 /   +0.385 / +1.444 /
+                                                +1.736              +1.768
+Hold slack, func, fast / typical / slow (ns)    +0.006 / +0.082 /   +0.043 / +0.095 /
+                                                +0.174              +0.197
+Setup slack, shift, slow (ns)                   +5.481              +5.420
+Power, clock network (mW)                       28.67, 6.67         29.10, 7.20
+Goals (33.9 and 11.3 mW)                        not run             met
+Port registers from the mean, core_clk          232 ps              123 ps
+Clock-pin slew at typical                       102.7 ps            109.9 ps
+Placed cells, cell area                         50,754, 823,718     50,777, 823,030
+Static drop, larger rail                        0.071%              0.082%
+Stage A0, ratio                                 6.650 ns, 1.169     6.088 ns, 1.137
+Pins of release 1.2                             no                  yes
+DRC (862 rules), LVS, antennas, router          clean               clean
+=============================================  ==================  ==================
+
+.. code-block:: text
+
+   E1 5.878  E2 5.629  E3 5.974  A0 6.088  A1 5.356  A2 5.984  A3 6.010   ratio 1.137
+   stage balance: PASS
+
+The stage margin took A0 from 6.650 to 6.088 ns and the setup slack of the block from
++0.031 to +0.385 ns. The lead per memory and the balance at global route raised hold at
+the fast corner from +0.006 to +0.043 ns, and the clock network drew 0.53 mW more, which
+was not broken down by part. Route-2's build folder held the databases of
+explore-1, so it is not a clean run, and its figures are not recorded in
+``runs/signoff.csv``.
+
+.. image:: route_2.png

@@ -4,74 +4,77 @@
 turns wells of up to 512 flow signals into homopolymer calls with a Phred quality per
 flow. It takes four signals per beat on a 64-bit AXI4-Stream, returns two calls per beat
 on a 32-bit AXI4-Stream, and is configured through a request/acknowledge register port
-on its own clock. It is hardened flat on IHP SG13G2 at 118 MHz (8.47 ns) with eight SRAM
-macros and about 49,000 standard cells in a 2060.80 x 1288.00 um outline. The block is
-flat and has one level.
+on its own clock. It is hardened flat on IHP SG13G2 with eight SRAM macros and about
+50,000 standard cells in a 2060.80 x 1288.00 um outline. Releases 1.0 to 1.2 run at
+118 MHz (8.47 ns). Release 2.0, in progress, runs the same function at 133 MHz
+(7.5 ns). The block is flat and has one level.
 
-![Routed design of release 1.2, run final-6, with the cells of the change marked](runs/eco_1_2.png)
+![Routed design of run route-2 at 7.5 ns](runs/route_2.png)
 
 ## Status
 
-The design is **signed off**, and **release 1.2 is commit b0b810c**. Release 1.2 is the
-engineering change that adds the register WELL_COUNT and INFO.REVISION (the interface
-specification, Register map) on the routed database of release 1.1, which is neither
-placed nor routed again. Its RTL and
-testbench changes are patches in `eco/well_count/`, `make` applies them to a copy, and
-`eco/well_count/eco.tcl` applies the changed cones to release 1.1's database in the flow
-variant `well_count` (the specification, Engineering change of release 1.2).
+**Release 1.2 (commit b0b810c) is the signed-off release, and it stands.** Release 2.0
+is not signed off. Release 1.2 and release 1.1 under it are rebuilt from a checkout of
+b0b810c with `make signoff` (`doc/release.rst`, `runs/eco_1_2.rst`).
 
-At commit 0ce2d16 (its record at 0cf310b), `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` in a clean checkout with an empty build folder (run final-6)
-rebuilt release 1.1's database, identical to that of final-5, and ended in SIGNOFF PASS
-for both configurations: `signoff/basecaller.toml` on release 1.1's database (29 checks,
-both power goals) and `signoff/basecaller_well_count.toml` on the changed database (30
-checks, the `[frozen]` check and all four goals of the change). The project's own
-scripts passed on both databases. The build folder's base flow had been run by `make
-finish` at commit 2057257, whose flow inputs are the same, and a first `make signoff` at
-ce7a56c stopped in the ECO stage (`runs/eco_1_2.rst`). `signoff run signoff/basecaller_well_count.toml --release` on that database at commit
-0cf310b (run release-3) then ended in SIGNOFF PASS with 31 checks and nothing pending,
-and `doc/release.rst` records all three releases. `signoff/pending` is empty, and `runs/signoff.csv` holds the figures
-of final-6 for both configurations.
+Main carries release 2.0: release 1.2's function, register map, modes, outline and pins
+at `core_clk` 7.5 ns (the specification, Speed grade of release 2.0). The change of
+release 1.2 is folded into the RTL and the locked testbench, the ACS lanes have a fourth
+stage A0, the pins are placed from release 1.2's pin table (`flow/pins_release_1_2.csv`),
+and the memory clock lead, the branch balance and the global-route estimate are new in
+the flow. The RTL is frozen at commit c37d6d3 (the stage A0 of 6795181 and the
+assertions moved in from the testbench); a later RTL change needs a reason from a
+report, a review or a failing test.
 
-Release 1.1 is commit 8813ac2 (runs final-5 and release-2, `runs/power_1_1.rst`), and
-release 1.0 is commit b73caf3 (runs final-4 and release-1, `runs/final_closure.rst`).
+Run route-2 (flow of commit 7d1e900, in the checkout's build folder, which was not empty
+but whose every stage was rebuilt) met every layout and timing check of sign-off on its
+database: `make signoff` there ended in SIGNOFF FAIL with 25 checks passed, setup +0.385
+ns, hold +0.043 ns and 29.10 mW. The one failed check, `record`, compares the run with
+`runs/signoff.csv`, which still holds release 1.2's figures at 8.47 ns, and it now
+stands in `signoff/pending` until a recorded run of 2.0. What stands
+open is the locked testbench's `registers` run at 7.5 ns. The locked register-port model
+(`tb/reg_master.sv`) counts a settled access only while `core_clk` is within 1% of its
+constant of 8.47 ns, so the run fails at the grade's period, and with it the bench,
+coverage, mutant and gate-level checks, which need every run to pass. These are the
+rows of `signoff/pending`. The smallest own check stands in: `make function-nominal`
+runs bench, coverage and mutants with a copy of the model at the design's period, and
+passes. Release 2.0 can be declared only at a release run with nothing open, so it
+waits for a register-port model that follows the period.
 
-The RTL in `rtl/` is release 1.1's, frozen at commit c7cd027 and changed since only in
-commit 65d053d (assertions and an elaboration check that do not change the synthesized
-logic). It is locked, together with the constraints and the flow files that build the
-routed database, so that `make` rebuilds release 1.1 exactly. The outline is fixed at
-2060.80 x 1288.00 um (the specification, Outline) and is a goal of the locked limits.
+No `make signoff SIGNOFF_ARGS=--record` has been run for 2.0 from a clean checkout with
+an empty build folder, so `runs/signoff.csv` still holds final-6's figures of release
+1.2, and the hand-off views of 2.0 were checked on route-2 only.
 
 ## Results against the targets
 
-Release 1.2's figures come from run final-6 (commit 0ce2d16) on the changed database,
-release 1.1's from run final-5 (commit 2999b78), whose figures final-6 reproduced on the
-rebuilt database, and release 1.0's from run final-4 (commit b73caf3).
+Release 2.0's figures come from run route-2 (flow of commit 7d1e900), which is not a
+release. Release 1.2's come from run final-6 (commit 0ce2d16) on the changed database,
+release 1.1's from run final-5 (commit 2999b78), and release 1.0's from run final-4
+(commit b73caf3). Releases 1.0 to 1.2 ran at 8.47 ns and 2.0 at 7.5 ns.
 
-| Target (the specification's, and the goals of the releases) | Release 1.2 (final-6) | Release 1.1 (final-5) | Release 1.0 (final-4) | Source |
-| --- | --- | --- | --- | --- |
-| Power (workload run, typical corner), goal at most 30 mW | 25.45 mW | 25.43 mW | 39.36 mW | sign-off |
-| Clock network power, goal at most 10 mW | 6.32 mW | 6.31 mW | 20.04 mW | sign-off |
-| core_clk 8.47 ns, setup at every corner, 5% OCV, 250 ps uncertainty | +0.391 ns (slow), +1.832 (typical), +2.140 (fast); shift +6.473 | +0.392, +1.833, +2.140; shift +6.473 | +0.352, +1.766, +2.095; shift +6.472 | sign-off |
-| Hold at every corner, 50 ps uncertainty | +0.049 ns (fast), +0.124 (typical), +0.221 (slow) | +0.049 (fast, at a macro address input), +0.124, +0.221 | +0.074, +0.148, +0.210 | sign-off |
-| Throughput, decisions per 1000 cycles (min 125) | 125.1; mixed well lengths 107.1 | the same | the same | testbench `workload`, `mixed_lengths` |
-| Outline 1.6:1 at 53% starting utilization | 2060.80 x 1288.00 um die, unchanged (`frozen`) | 2,654,310 um2 (goal 2,654,311), 53.17% at the floorplan | the same | sign-off, floorplan check |
-| Stage balance, longest within 1.4 x shortest | 1.239 (A1 7.211 ns, E1 5.819 ns) | 1.243 (A1 7.209 ns, E1 5.801 ns); every stage in the plan's 5.3 to 7.4 ns window | 1.274 | stage table |
-| No steering register over 24 loads | 24 at most over 6,221 registers | 24 at most over 6,188 registers; 104 cloned registers | the same | fanout report |
-| Registers on port paths within 500 ps of the mean | 188 ps (`core_clk`) | 175 ps (`core_clk`), 84 ps (`cfg_clk`) | 179 ps, 43 ps | sign-off |
-| Clock-pin slew at typical within 150 ps | 107.7 ps | 107.7 ps | 121.1 ps | sign-off |
-| Clock insertion delay and spread, slow corner | mean 2.575 ns; new flops -0.089 to +0.188 ns from it | mean 2.575 ns; flip-flops 2.050 to 2.701 ns | 2.683 ns; 2.365 to 2.858 ns (final-3) | sign-off (mean), ECO stage, views check (flip-flops) |
-| Cells (planned 66,000; 1.5 x at most) | 47,330 after synthesis of the patched RTL; 50,013 placed, 797,946 um2 | 47,680 after synthesis (38,074 logic cells), 794,029 um2 of cells | 47,680, 890,402 um2 | sign-off |
-| Change: cells added (goal at most 315), nets rerouted (goal at most 450), start cells moved or removed | 202, 379, none | | | sign-off `frozen` |
-| Slew, capacitance, fanout | 0 / 0 / 0 | 0 / 0 / 0 | the same | sign-off |
-| Routing on Metal2 to Metal5, DRC, LVS, antennas | 0 router and 0 DRC violations (862 rules), LVS clean, 0 antenna violations | the same | the same | sign-off |
-| Static IR drop 3% per rail | 0.065% (0.78 mV) on VDD, 0.080% (0.96 mV) on VSS | the same | 0.125%, 0.088% | sign-off |
-| Equivalence, crossings, gate-level runs | passed against the patched synthesis; gate-level runs 22 of 22 | passed; 20 of 20 | the same | sign-off |
-| Mutants caught, all modules (bar 26 of 30) | 27 of 30 (5 proved equivalent, 2 set aside) | 27 of 30 | the same | sign-off 1.6d |
-| Mutants caught, control logic (bar 14 of 20) | 18 of 20 (3 proved equivalent, 2 set aside) | 16 of 20 (18 of 20 with the testbench of 2057257) | 16 of 20 | sign-off 1.6d |
-| Line and branch coverage (90%) | 99.2% of lines, 98.8% of branches | the same | the same | sign-off |
-| Hand-off views against the routed block | passed (tolerance 10 ps), worst difference 2.58 ps | passed, 2.6 ps | passed | views check |
-
+| Target (the specification's, and the goals of the releases) | Release 2.0, not signed off (route-2, 7d1e900) | Release 1.2 (final-6) | Release 1.1 (final-5) | Release 1.0 (final-4) | Source |
+| --- | --- | --- | --- | --- | --- |
+| Power (workload run, typical corner), goal at most 30 mW (33.9 mW for 2.0) | 29.10 mW (goal at most 33.9 mW at 7.5 ns) | 25.45 mW | 25.43 mW | 39.36 mW | sign-off |
+| Clock network power, goal at most 10 mW (11.3 mW for 2.0) | 7.20 mW (goal at most 11.3 mW) | 6.32 mW | 6.31 mW | 20.04 mW | sign-off |
+| core_clk (8.47 ns up to release 1.2, 7.5 ns for 2.0), setup at every corner, 5% OCV, 250 ps uncertainty | 7.5 ns: +0.385 ns (slow), +1.444 (typical), +1.768 (fast); shift +5.420 | +0.391 ns (slow), +1.832 (typical), +2.140 (fast); shift +6.473 | +0.392, +1.833, +2.140; shift +6.473 | +0.352, +1.766, +2.095; shift +6.472 | sign-off |
+| Hold at every corner, 50 ps uncertainty | +0.043 ns (fast), +0.095 (typical), +0.197 (slow) | +0.049 ns (fast), +0.124 (typical), +0.221 (slow) | +0.049 (fast, at a macro address input), +0.124, +0.221 | +0.074, +0.148, +0.210 | sign-off |
+| Throughput, decisions per 1000 cycles (min 125) | 125.1; mixed well lengths 107.1 | 125.1; mixed well lengths 107.1 | the same | the same | testbench `workload`, `mixed_lengths` |
+| Outline 1.6:1 at 53% starting utilization | 2060.80 x 1288.00 um die, pins of release 1.2 (floorplan check against the pin table) | 2060.80 x 1288.00 um die, unchanged (`frozen`) | 2,654,310 um2 (goal 2,654,311), 53.17% at the floorplan | the same | sign-off, floorplan check |
+| Stage balance, longest within 1.4 x shortest | 1.137 (A0 6.088 ns, A1 5.356 ns); every stage in the 4.7 to 6.55 ns window | 1.239 (A1 7.211 ns, E1 5.819 ns) | 1.243 (A1 7.209 ns, E1 5.801 ns); every stage in the plan's 5.3 to 7.4 ns window | 1.274 | stage table |
+| No steering register over 24 loads | 24 at most over 6,513 registers; 139 cloned registers | 24 at most over 6,221 registers | 24 at most over 6,188 registers; 104 cloned registers | the same | fanout report |
+| Registers on port paths within 500 ps of the mean | 123 ps (`core_clk`) | 188 ps (`core_clk`) | 175 ps (`core_clk`), 84 ps (`cfg_clk`) | 179 ps, 43 ps | sign-off |
+| Clock-pin slew at typical within 150 ps | 109.9 ps | 107.7 ps | 107.7 ps | 121.1 ps | sign-off |
+| Clock insertion delay and spread, slow corner | mean 2.921 ns | mean 2.575 ns; new flops -0.089 to +0.188 ns from it | mean 2.575 ns; flip-flops 2.050 to 2.701 ns | 2.683 ns; 2.365 to 2.858 ns (final-3) | sign-off (mean), ECO stage, views check (flip-flops) |
+| Cells (planned 66,000; 1.5 x at most) | 48,304 after synthesis (38,250 logic cells); 50,777 placed, 823,030 um2 | 47,330 after synthesis of the patched RTL; 50,013 placed, 797,946 um2 | 47,680 after synthesis (38,074 logic cells), 794,029 um2 of cells | 47,680, 890,402 um2 | sign-off |
+| Change: cells added (goal at most 315), nets rerouted (goal at most 450), start cells moved or removed |  | 202, 379, none | | | sign-off `frozen` |
+| Slew, capacitance, fanout | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | the same | sign-off |
+| Routing on Metal2 to Metal5, DRC, LVS, antennas | 0 router and 0 DRC violations (862 rules), LVS clean, 0 antenna violations | 0 router and 0 DRC violations (862 rules), LVS clean, 0 antenna violations | the same | the same | sign-off |
+| Static IR drop 3% per rail | 0.082% (0.98 mV), the larger rail | 0.065% (0.78 mV) on VDD, 0.080% (0.96 mV) on VSS | the same | 0.125%, 0.088% | sign-off |
+| Equivalence, crossings, gate-level runs | passed; gate-level runs 20 of 22, `registers` open on both netlists | passed against the patched synthesis; gate-level runs 22 of 22 | passed; 20 of 20 | the same | sign-off |
+| Mutants caught, all modules (bar 26 of 30) | open (`registers`); 27 of 30 in `make function-nominal` | 27 of 30 (5 proved equivalent, 2 set aside) | 27 of 30 | the same | sign-off 1.6d |
+| Mutants caught, control logic (bar 14 of 20) | open (`registers`); 18 of 20 in `make function-nominal` | 18 of 20 (3 proved equivalent, 2 set aside) | 16 of 20 (18 of 20 with the testbench of 2057257) | 16 of 20 | sign-off 1.6d |
+| Line and branch coverage (90%) | open (`registers`); 99.2% of lines, 98.8% of branches in `make function-nominal` | 99.2% of lines, 98.8% of branches | the same | the same | sign-off |
+| Hand-off views against the routed block | passed (tolerance 10 ps) on route-2 | passed (tolerance 10 ps), worst difference 2.58 ps | passed, 2.6 ps | passed | views check |
 Sign-off's DRC note says that density was not checked, and LVS and DRC treat the SRAMs
 as black boxes. The DRC of final-5 and of both configurations of final-6 ran all 862
 rules of the deck. The release runs ran the deck without the kit's extra rules, as the
@@ -85,6 +88,34 @@ stitching into eight chains with a shift simulation of the final netlist, routin
 an ECO stage that repairs the routed database in place, sign-off of the full design with
 every stage in the plan's window, the hand-off views with their check, the per-stage
 delay table and the clone record (`doc/integration.rst`), release 1.0.
+
+Closed for release 2.0, on main: the change of release 1.2 in the RTL and the locked
+testbench, the plan of the speed grade in the specification and its review (F1 to F15 in
+`doc/design_review.rst`), the stage A0 and the RTL freeze, the invariants of `config_regs`
+and `traceback_engine` as RTL assertions, the seeded runs at the grade's period with a
+listed miss, the stand-in function configuration, the extra bench that catches survivor
+14, the A0 checker, the pin table of release 1.2 and the floorplan check against it, the
+memory lead per macro, the rebalance on global-route parasitics, the fitted layer
+capacitance, and run route-2 with every layout and timing check of sign-off passing
+(`runs/speed_2_0.rst`).
+
+Open for release 2.0:
+
+- the locked testbench's `registers` run fails at 7.5 ns (`signoff/pending`, Status
+  above), so bench, coverage, mutants and gate-level runs stand open, and no release run
+  can pass;
+- no `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
+  folder, so `runs/signoff.csv` is release 1.2's (its `record` check stands in
+  `signoff/pending`), and `doc/release.rst` lists 2.0 as not released;
+- the review's F2 (the stage budget taken from one path's share; A3 loses 0.43 ns of
+  skew to the store's branches) is answered only by route-2's table, in which every stage
+  is inside the window;
+- the mutant draw at a release would count only the locked bench, 26 of 30, with no
+  margin on the bar; survivors 12, 16 and 37 (all modules) and 100 and 110 (control)
+  rest on written arguments (`runs/mutants.rst`);
+- the extra bench reaches three queued final jobs only through the exact schedule, and
+  the A0 checker is written for four lanes;
+- two lanes (`ACS_LANES` = 2) elaborate and pass lint, but the testbench runs four.
 
 Closed for release 1.2: the testbench passes from random initial values at 20 seeds of
 every run and 40 of `registers`, `core_reset` and `cfg_reset` (`make bench-seeds`,
@@ -102,7 +133,7 @@ in `doc/design_review.rst`), the workload power of any flow database
 final-5), release 1.1 (run release-2), and the flow weaknesses of release 1.0 on stage stamps, the supply pins of the
 macro output buffers and the budget of scan chain 7.
 
-Open, none of them against a limit or goal:
+Open for release 1.2, none of them against a limit or goal:
 
 - no register got an RTL enable. The 192 registers clocked in every cycle whose output
   changes in under 1% of cycles draw 0.93 mW in all (run power-1.0), and the goals were
@@ -112,8 +143,8 @@ Open, none of them against a limit or goal:
 - the clock spread at the slow corner grew from 0.49 to 0.65 ns, so hold was not
   repaired to a smaller margin; the flow keeps 0.15 ns and the routed database is
   repaired again under 0.03 ns. Final-5 has 1,780 hold buffers against 2,025;
-- the memory lead still counts from the mean of all registers (finding C4); after the
-  tree stage of tree-6, 166 hold buffers sat on macro inputs;
+- in release 1.2 the memory lead counts from the mean of all registers (finding C4);
+  release 2.0 sets it per macro;
 - in the change of release 1.2 the one-flop branch of `completion_gate` is balanced
   111 ps past its target (review E6), both new gates take their clock from the tree net
   of a `config_regs` gate, setup after routing can only be reported, not repaired, and
@@ -122,21 +153,17 @@ Open, none of them against a limit or goal:
 
 Weaknesses found and not yet answered:
 
-- survivors 12, 16 and 36 over all modules and 100 and 110 in control logic show at no
-  port; each has a written argument in `runs/mutants.rst`, and the rules that the
-  arguments rest on are assertions in `tb/invariants.sv`. Sign-off's bench refuses a
-  `bind`, so those assertions run only in the seeded runs of `scripts/bench_seeds`, not in
-  sign-off's bench, gate-level or mutant runs;
-- the cone extraction matches nets by their values on random vectors, which is not a
-  proof; sign-off's `equiv` proved the changed netlist against the patched synthesis, and
-  the wrap of the counts at 65,536 is tested in the model only;
-- before routing the flow's estimate of long nets came out at least 30% under their
-  routed load (`A_DOUT[60]` in route-2, two repair buffers in final-1), which the ECO
-  stage then repaired;
-- the branch balance reads arrivals at the slow corner on placement parasitics only; on
-  the trial's global-route parasitics the branches moved by 78 ps (one standard
-  deviation), and hold at the fast corner fell from +0.10 ns at global route to -0.00 ns
-  once routed before the ECO stage repaired it;
+- signoff's mutant runs read the RTL without assertions, so the rules moved into the RTL
+  (`config_regs`, `traceback_engine`) and the checks bound from `tb/invariants.sv` and
+  `tests/a0_check.sv` catch no mutant; they act in the bench and the seeded runs only;
+- the cone extraction of release 1.2 matched nets by their values on random vectors,
+  which is not a proof; sign-off's `equiv` proved the changed netlist against the
+  patched synthesis, and the wrap of the counts at 65,536 is tested in the model only;
+- the layer capacitance for the global-route estimate is a fit to one routed database of
+  release 1.2; at the 90th percentile long nets still come out 18 to 24% under their
+  extracted load;
+- the memory lead per macro is capped at 1.2 ns, which every macro reaches, so the even
+  split of read and input slack that the rule aims at is not reached;
 - the level table of `scripts/flow_power` counts inverters below some gates of release
   1.0's tree, which were not examined.
 
@@ -150,15 +177,16 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command (16 to 18 minutes from clean clones of 0ce2d16 and f0dddd4 with an empty HOME on 15 cores; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, two seeds of every testbench run from random initial values, the self-tests, `signoff` function checks with coverage for release 1.1's RTL and with mutants and coverage for the patched RTL of release 1.2, two seeds of the patched testbench, and beside them the flow through placement with its checks, the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test. The mutant draw of release 1.1's RTL, which is locked, runs in `make signoff` |
+| `make ci` | the test command (CI_TIME; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, two seeds of every testbench run from random initial values with `registers` as a listed miss, the self-tests, `signoff` function checks (lock, design, bench, coverage, mutants, with the open rows), `make function-nominal`, and beside them the flow through placement with its checks (the pin table among them), the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test |
 | `make place` | synthesis, floorplan and placement (each stage reruns only when the content of its inputs changes) |
 | `make finish` | scan stitching, clock trees, routing, fill, the ECO stage on the routed database and the GDS |
 | `make views` | the hand-off views of the final database (GDS, LEF abstract, netlist, SPEF and Liberty at each corner, SDC of both modes) and their check |
-| `make signoff` | release 1.1's database to GDS and the change of release 1.2 on it, the project's own scripts and the views on both databases, then `signoff run` of both configurations side by side (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
-| `make eco-finish` | the patched RTL and testbench (`eco-sources`), their synthesis, the cone extraction and the ECO stage on release 1.1's routed database, in the flow variant `well_count`; `make eco-checks` and `make eco-image` check it and draw it |
+| `make signoff` | the database to GDS, the project's own scripts and the views, then `signoff run signoff/basecaller.toml` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make function-nominal` | bench, coverage and mutants with the locked register-port model copied at the design's period (`scripts/nominal_period`, `signoff/basecaller_nominal.toml`), the stand-in for the checks that the locked model keeps open at 7.5 ns |
+| `make pin-table` | the pin table of the final database (`scripts/pin_table.py`); the floorplan check holds a database to `flow/pins_release_1_2.csv` |
 | `make count` | cells and area per unit |
 | `make flow-power POWER_STAGE=cts` | the workload power of the database of a flow stage (`place`, `cts` or `grt`), by part, by tree level, by gated branch and by register activity |
-| `make bench-seeds` | every testbench run from random initial values, at 20 seeds (`registers`, `core_reset` and `cfg_reset` at 40), with the assertions of `tb/invariants.sv`; CI runs two seeds of each (`make bench-seeds-ci`) |
+| `make bench-seeds` | every testbench run from random initial values at the grade's period, at 20 seeds (`registers`, `core_reset` and `cfg_reset` at 40), with the checks of `tb/invariants.sv` and `tests/a0_check.sv`; `registers` must miss exactly as listed; CI runs two seeds of each (`make bench-seeds-ci`) |
 | `make stages`, `make fanout`, `make check-floorplan`, `make xcheck`, `make lint-lanes`, `make scan-sim` | the project's own checks |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 
@@ -169,11 +197,10 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench (its runs are listed in `tb/README.rst`) |
 | `model/` | the reference model, the schedule model and their tests, the case generator |
-| `tests/cases/` | generated test inputs and expected outputs |
+| `tests/` | the own checks' testbenches (scan shift, four-state reset, the A0 checker, the traceback queue bench); `tests/cases/` holds generated test inputs and expected outputs |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | flow settings, one Tcl file per stage, the corner parasitics and the ECO stage |
+| `flow/` | flow settings, one Tcl file per stage, the corner parasitics, release 1.2's pin table and the ECO stage |
 | `scripts/` | the floorplan and scan check, the stage table, the fanout report, the views check, the scan shift simulation and the workload power of a flow database |
-| `signoff/` | the sign-off configurations of release 1.1 and of the change of release 1.2, the locked limits and the open items |
-| `eco/well_count/` | the change of release 1.2: RTL and testbench patches, the patched design's `design.json`, the ECO script |
+| `signoff/` | the sign-off configuration, the stand-in configuration of the function checks, the locked limits and the open items |
 | `doc/` | the specification, the interface, the integration notes, the design review and the release notes |
 | `runs/` | the run table and a record of each run |
