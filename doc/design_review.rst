@@ -9,8 +9,8 @@ its plan, the RTL patch and the extracted cones, against a trial of the change o
 routed database, and added E1 to E7. The speed grade of release 2.0 and its new stage
 (the specification, Speed grade of release 2.0) were reviewed with the requirements and
 the plan, worked through the RTL and a placed database at 7.5 ns (run place-a0, and the
-same database after its clock tree), and added F1 to F15. Every finding up to E7 is
-carried by the specification, and F1 to F7 are not yet. The last column names the
+same database after its clock tree), and added F1 to F15. Every finding is carried by
+the specification, the flow or the integration notes, and F2 stands open as a rule. The last column names the
 testbench run (``+test=...``), the check or the run record that covers it, or "open".
 
 .. list-table::
@@ -328,7 +328,9 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
        the window, the sign of the pair difference is resolved in A1 from a carry-save
        difference registered in A0, since A1 has +1.35 ns after the clock tree. The speed
        grade is claimed only from a routed stage table inside the window.
-     - open (stage table of a routed and extracted database with propagated clocks)
+     - run route-a0 routed A0 at 6.650 ns with the general margin, as found; with A0
+       repaired to 0.3 ns, run route-2 routed it at 6.088 ns and every stage inside the
+       window (``runs/speed_2_0.rst``)
    * - F2
      - The 6.63 ns stage budget rests on the share of one path of run final-6 (0.870 ns).
        After the clock tree at 7.5 ns the share beside the least-slack path of each stage
@@ -341,7 +343,8 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
      - The budget of each stage is taken from the measured share at its end registers, or
        the window ends at 6.52 ns (4.66 ns at the low edge keeps the ratio), and the store's
        branches are balanced against the emission lanes.
-     - open
+     - open as a rule; route-2's extracted table has every stage at or under 6.088 ns,
+       A3 at 6.010 ns, with +0.385 ns of setup slack in sign-off
    * - F3
      - Clocking gives one memory lead of about 0.8 ns, set by input hold and not by the
        read path, while Speed grade of release 2.0 sets each lead from its own read and
@@ -355,7 +358,9 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
      - One rule in both sections. The 0.8 ns lead already gives the reads +0.483 to +1.376
        ns after the clock tree, so the lead stays 0.8 ns, or else a clock tree run with the
        new rule records the leads, the insertion delay and the macro hold at both corners.
-     - open
+     - Clocking now gives the one rule, with the lead capped at 1.2 ns; route-2's tree
+       stage logs each macro's lead and slacks (every macro at the cap), and sign-off
+       read hold +0.043 ns at the fast corner
    * - F4
      - The integration notes (Timing at the ports, and the resets) still give release
        1.2's 5.5 ns for ``s_axis``, 3.8 ns for ``m_axis``, 3.4 ns for scan and 8.47 ns reset
@@ -367,7 +372,7 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
      - The notes give the budgets of release 2.0 and state that the front end must deliver
        ``s_axis`` 0.625 ns sooner and the call sink take ``m_axis`` 0.425 ns sooner than in
        release 1.2.
-     - open
+     - the integration notes, Timing at the ports
    * - F5
      - The plan gives each pair decision about 35 loads and registers it twice. Synthesis
        gave each copy 35 or 36 loads (about 71 a decision), and placement cloned every copy
@@ -395,7 +400,7 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
      - minor
      - The window is printed to two decimals, and a stage outside it fails the table when
        the table is taken from a routed database.
-     - open
+     - ``scripts/stage_table.tcl`` fails route-a0's extracted table (A0 at 6.650 ns)
    * - F8
      - Flow 0 through A0. The flow 0 flag is registered from the pin stage at the end of
        ``I + 1``, again in the store at the end of ``I + 2``, and the initial pattern is
@@ -435,7 +440,8 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
        placed figures for the capture and ``m_axis_tready`` are 1.08 and 1.00 ns higher,
        because hold repair added a 0.70 ns delay cell on the ``s_axis`` inputs, and with
        propagated clocks the worst ``m_axis_tready`` path ends on a clock gate's enable.
-     - open (routed sign-off)
+     - route-2 sign-off: ports, ``slack`` and ``clocks`` passed (setup +0.385 ns, port
+       registers within 123 ps)
    * - F13
      - SRAM read at the slow corner against the capture register, and the lead of each
        macro.
@@ -444,7 +450,8 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
        0.8 ns lead +0.483 to +1.376 ns, so the reads need at most 0.27 ns of lead before
        routing by lead less slack. Input hold at the fast corner is +0.134 to +0.165 ns with 0.34 to 0.38 ns
        of lead there, so hold still sets the lead.
-     - open (routed sign-off)
+     - route-2 sign-off ``slack`` and ``macros`` passed (setup +0.385 ns); the tree stage
+       logs each macro's read and input slacks
    * - F14
      - Hold at the fast corner on the new and moved flops.
      - none
@@ -452,10 +459,10 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
        +0.386 ns, the decision copies +0.497, the quad registers +0.271, the margin +0.338
        and the read, flow 0 and length copies +0.214 to +0.561. Paths from them have
        +0.102 ns or more.
-     - open (routed sign-off)
+     - route-2 sign-off, hold +0.043 ns at the fast corner
    * - F15
      - Scan chains with 256 more flops.
      - none
      - Holds. The 6,419 ``core_clk`` flops form seven chains of 917 and the 94 ``cfg_clk``
        flops the eighth, 45.9 us a load at 50 ns.
-     - open (scan shift simulation of the stitched netlist)
+     - ``scripts/scan_sim`` on route-2: eight chains shifted, seven of 917 and one of 94
