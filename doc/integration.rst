@@ -388,9 +388,10 @@ Views
 
 ``make views`` writes the hand-off views from the final database into
 ``build/flow/views``, and then checks them. The views of release 1.2 are written from the
-changed database into ``build/flow/views_well_count`` by ``make eco-checks``, which
-``make signoff`` runs. Their check passed in run final-6 with a worst difference of
-2.58 ps against the changed block. ``flow/views.mk`` holds the rules, and in runs
+changed database into ``build/flow/views_well_count`` by ``make eco-checks`` of commit
+b0b810c, which ``make signoff`` runs there. Their check passed in run final-6 with a
+worst difference of 2.58 ps against the changed block. The views of route-2 (release
+2.0, not released) passed their check with a worst difference of 0.81 ps. ``flow/views.mk`` holds the rules, and in runs
 final-3 and final-5 ``make signoff`` ran them as ``make views-check views-selftest``.
 Release 1.1 changes no view's name, form or pin. Its timing models carry the latency of
 the new clock tree (Clocks and resets), and final-5's check passed with a worst

@@ -122,9 +122,9 @@ every run and 40 of `registers`, `core_reset` and `cfg_reset` (`make bench-seeds
 `tb/README.rst`), mutants 94 and 114 have tests, so 18 of 20 are caught in control logic
 (`runs/mutants.rst`), WELL_COUNT and INFO.REVISION in the interface, the model and the
 patched testbench (run `well_count`), the plan of the change and its review (E1 to E7 in
-`doc/design_review.rst`), the cone extraction (`scripts/eco_cones.py`), the ECO script,
-the change's sign-off configuration, run final-6 (`runs/eco_1_2.rst`) and release 1.2
-(run release-3).
+`doc/design_review.rst`), the cone extraction, the ECO script and the
+change's sign-off configuration (all at b0b810c), run final-6 (`runs/eco_1_2.rst`) and
+release 1.2 (run release-3).
 
 Closed for release 1.1: the power record of release 1.0 (run power-1.0), the clock tree
 built below the gates with the tree builder joining only the gates, its review (C1 to C7
