@@ -295,6 +295,24 @@ route-image: finish
 
 include flow/views.mk
 
+# the generator of the layer capacitance in flow/rc.tcl: a fit of extracted wire
+# capacitance to routed length per layer, the values in use against extraction, and
+# the global-route estimate against extraction for nets over 400 um
+RC_FIT = $(FLOW_WORK)/rc_fit
+RC_FIT_LIBS = $(VIEWS_LIBS_slow_1p08V_125C)
+RC_FIT_IN_USE = $(shell sed -nE 's/^set ::rc_layer_capacitance \{Metal2 (\S+) Metal3 (\S+) Metal4 (\S+) Metal5 (\S+)\}$$/\1 \2 \3 \4/p' flow/rc.tcl)
+
+.PHONY: rc-fit
+rc-fit: finish
+	mkdir -p $(RC_FIT)
+	test -n "$(RC_FIT_IN_USE)"
+	MODE=routed ODB=$(ROUTED_ODB) RCX_RULES=$(VIEWS_RCX_RULES) LIBS="$(RC_FIT_LIBS)" OUT=$(RC_FIT)/routed.csv \
+	  openroad -exit -no_splash -threads 4 scripts/rc_fit.tcl > $(RC_FIT)/routed.log 2>&1
+	MODE=global ODB=$(RESULTS)/5_1_grt.odb GRT_TCL=flow/global_route_pre.tcl RC_TCL=flow/rc.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) LIBS="$(RC_FIT_LIBS)" OUT=$(RC_FIT)/global.csv \
+	  openroad -exit -no_splash -threads 4 scripts/rc_fit.tcl > $(RC_FIT)/global.log 2>&1
+	python3 scripts/rc_fit.py $(RC_FIT)/routed.csv --global-csv $(RC_FIT)/global.csv --current $(RC_FIT_IN_USE)
+
 # sign-off
 
 # every check runs even after one has failed, and the target fails at the end.

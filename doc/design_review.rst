@@ -10,7 +10,7 @@ routed database, and added E1 to E7. The speed grade of release 2.0 and its new 
 (the specification, Speed grade of release 2.0) were reviewed with the requirements and
 the plan, worked through the RTL and a placed database at 7.5 ns (run place-a0, and the
 same database after its clock tree), and added F1 to F15. Every finding is carried by
-the specification, the flow or the integration notes, and F2 stands open as a rule. The last column names the
+the specification, the flow or the integration notes. The last column names the
 testbench run (``+test=...``), the check or the run record that covers it, or "open".
 
 .. list-table::
@@ -329,7 +329,7 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
        difference registered in A0, since A1 has +1.35 ns after the clock tree. The speed
        grade is claimed only from a routed stage table inside the window.
      - run route-a0 routed A0 at 6.650 ns with the general margin, as found; with A0
-       repaired to 0.3 ns, run route-2 routed it at 6.088 ns and every stage inside the
+       repaired to 0.3 ns, run route-b routed it at 6.088 ns and every stage inside the
        window (``runs/speed_2_0.rst``)
    * - F2
      - The 6.63 ns stage budget rests on the share of one path of run final-6 (0.870 ns).
@@ -343,8 +343,11 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
      - The budget of each stage is taken from the measured share at its end registers, or
        the window ends at 6.52 ns (4.66 ns at the low edge keeps the ratio), and the store's
        branches are balanced against the emission lanes.
-     - open as a rule; route-2's extracted table has every stage at or under 6.088 ns,
-       A3 at 6.010 ns, with +0.385 ns of setup slack in sign-off
+     - Speed grade of release 2.0 (Stage budget) gives each stage its own budget, the
+       period less the share beside its least-slack path, and ``scripts/stage_table.py``
+       prints it. Run final-7, extracted: budgets 6.568 ns (E1) to 6.780 ns (A2), A3
+       6.725 ns, all above the window's 6.55 ns edge, every stage under its budget (A0
+       6.088 ns against 6.593 ns)
    * - F3
      - Clocking gives one memory lead of about 0.8 ns, set by input hold and not by the
        read path, while Speed grade of release 2.0 sets each lead from its own read and
@@ -358,7 +361,7 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
      - One rule in both sections. The 0.8 ns lead already gives the reads +0.483 to +1.376
        ns after the clock tree, so the lead stays 0.8 ns, or else a clock tree run with the
        new rule records the leads, the insertion delay and the macro hold at both corners.
-     - Clocking now gives the one rule, with the lead capped at 1.2 ns; route-2's tree
+     - Clocking now gives the one rule, with the lead capped at 1.2 ns; route-b's tree
        stage logs each macro's lead and slacks (every macro at the cap), and sign-off
        read hold +0.043 ns at the fast corner
    * - F4
@@ -440,7 +443,7 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
        placed figures for the capture and ``m_axis_tready`` are 1.08 and 1.00 ns higher,
        because hold repair added a 0.70 ns delay cell on the ``s_axis`` inputs, and with
        propagated clocks the worst ``m_axis_tready`` path ends on a clock gate's enable.
-     - route-2 sign-off: ports, ``slack`` and ``clocks`` passed (setup +0.385 ns, port
+     - route-b sign-off: ports, ``slack`` and ``clocks`` passed (setup +0.385 ns, port
        registers within 123 ps)
    * - F13
      - SRAM read at the slow corner against the capture register, and the lead of each
@@ -450,7 +453,7 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
        0.8 ns lead +0.483 to +1.376 ns, so the reads need at most 0.27 ns of lead before
        routing by lead less slack. Input hold at the fast corner is +0.134 to +0.165 ns with 0.34 to 0.38 ns
        of lead there, so hold still sets the lead.
-     - route-2 sign-off ``slack`` and ``macros`` passed (setup +0.385 ns); the tree stage
+     - route-b sign-off ``slack`` and ``macros`` passed (setup +0.385 ns); the tree stage
        logs each macro's read and input slacks
    * - F14
      - Hold at the fast corner on the new and moved flops.
@@ -459,10 +462,10 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
        +0.386 ns, the decision copies +0.497, the quad registers +0.271, the margin +0.338
        and the read, flow 0 and length copies +0.214 to +0.561. Paths from them have
        +0.102 ns or more.
-     - route-2 sign-off, hold +0.043 ns at the fast corner
+     - route-b sign-off, hold +0.043 ns at the fast corner
    * - F15
      - Scan chains with 256 more flops.
      - none
      - Holds. The 6,419 ``core_clk`` flops form seven chains of 917 and the 94 ``cfg_clk``
        flops the eighth, 45.9 us a load at 50 ns.
-     - ``scripts/scan_sim`` on route-2: eight chains shifted, seven of 917 and one of 94
+     - ``scripts/scan_sim`` on route-b: eight chains shifted, seven of 917 and one of 94

@@ -438,6 +438,15 @@ uncertainty and the derate of the clock paths below their common point. The same
 at 7.5 ns leaves 6.63 ns for a stage. The window of Stage balance ends at 6.55 ns, 0.08 ns
 inside that, and starts at 4.7 ns, so that any two stages inside it meet the 1.4 ratio.
 
+The share is not the same at every stage, since it takes in the skew between the branches
+that launch and capture the stage (the design review of release 2.0, F2). Each stage
+therefore has its own budget: the delay that its least-slack path could take and still
+meet setup, which is the period less the share measured beside that path.
+``scripts/stage_table.py`` prints each stage's budget under the table. The window's edge
+of 6.55 ns is the design target of every stage; a stage whose measured budget falls under
+it is held to its budget, which sign-off's setup check holds every path to. In run
+final-7 the budgets were 6.568 ns (E1) to 6.780 ns (A2), all above the window's edge.
+
 Release 1.2's stages, as final-6 routed them at 8.47 ns, were E1 5.80, E2 5.85, E3 6.23,
 A1 7.21, A2 6.82 and A3 6.35 ns. Placed at 7.5 ns with the flow's repair (run
 explore-1, ideal clocks), the same RTL gave E1 5.92, E2 6.11, E3 6.20, A1 6.47, A2 6.48
@@ -663,6 +672,14 @@ extracted wire capacitance to routed length (0.145 to 0.166 fF/um nominal, over 
 nets longer than 100 um of a routed database of release 1.2), because the platform gives
 Metal5 0.086 fF/um and long nets, which the router puts there, came out up to 45% under
 their extracted load. With the fit the same nets come out within 0 to 6% on the median.
+``make rc-fit`` (``scripts/rc_fit.tcl`` and ``scripts/rc_fit.py``) is the generator of
+these values, written after they were set; it has run on the routed database of run
+final-7 only, not on the database of release 1.2 that the values came from. There it
+fitted 0.143 to 0.166 fF/um over 4,034 nets, within 5.3% of the values in use (Metal2 the
+furthest), and the global-route estimate of the 645 nets that span more than 400 um came
+out 4.1% over their extracted load on the median, 18.2% under at the 10th percentile and
+34.0% over at the 90th. The estimate comes from a new global route of the database with
+the flow's settings, since the router's guides can't be read back for it.
 
 A macro output whose farthest load lies more than 150 um from the pin gets a
 ``sg13g2_buf_4`` at the pin after placement, kept from later repair by a dont-touch

@@ -14,7 +14,9 @@ set ::rc_scale {slow 1.12 fast 0.88}
 # least-squares fit of extracted wire capacitance to routed length per layer, over
 # the 3,777 signal nets of a routed database that span more than 100 um. with them
 # the same nets come out 0 to 6% over on the median and 18 to 24% under at the 90th
-# percentile, which the slew and capacitance margins cover
+# percentile, which the slew and capacitance margins cover. make rc-fit
+# (scripts/rc_fit.tcl, scripts/rc_fit.py) is their generator, written after they
+# were set; on the routed database of run final-7 it fitted values within 5.3% of these
 set ::rc_layer_capacitance {Metal2 1.547e-4 Metal3 1.606e-4 Metal4 1.452e-4 Metal5 1.66e-4}
 
 proc rc_corners {} {

@@ -51,7 +51,7 @@ def main():
     rows = [match.groups() for match in map(ROW.match, lines) if match]
     verdict = [line for line in lines if line.startswith("stage balance:")]
     if args.rst and len(rows) == 7:
-        summary = [line for line in lines if line.startswith("ratio") or "outside" in line]
+        summary = [line for line in lines if line.startswith(("ratio", "budget")) or "outside" in line]
         write_rst(args.rst, rows, summary + verdict)
 
     if result.returncode != 0:

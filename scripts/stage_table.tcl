@@ -64,6 +64,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 
 set failures {}
 set rows {}
+set budgets {}
+set period [expr {[get_property [get_clocks core_clk] period]}]
 dict for {stage patterns} $stages {
   set end_pins {}
   foreach pattern $patterns {
@@ -112,12 +114,36 @@ dict for {stage patterns} $stages {
     continue
   }
   lappend rows [list $stage {*}$worst]
+
+  # the stage's own budget: the delay that its least-slack path could take and still
+  # meet setup, that is the period less the setup time, uncertainty, derating and skew
+  # beside that path (review finding F2)
+  set tight [lindex [find_timing_paths -from $start_pins -to $end_pins -path_delay max \
+    -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$tight eq "" || [$tight is_unconstrained]} {
+    lappend failures "$stage: no constrained path for the budget"
+    continue
+  }
+  set slack [expr {[$tight slack] * 1e9}]
+  set arrival [expr {[$tight data_arrival_time] * 1e9}]
+  set start [get_full_name [[[[$tight path] start_path] pin] instance]]
+  set end [get_full_name [[$tight pin] instance]]
+  set launch 0.0
+  if {$::clock_tree_built} {
+    set launch [get_property [dict get $clock_pins $start] arrival_max_rise]
+  }
+  set budget [expr {$arrival - $launch + $slack}]
+  lappend budgets [list $stage $budget [expr {$period - $budget}] $slack $end]
 }
 
 puts ""
 puts [format "%-5s %8s  %-72s %s" stage "delay ns" startpoint endpoint]
 foreach row $rows {
   puts [format "%-5s %8.3f  %-72s %s" {*}$row]
+}
+puts ""
+foreach budget $budgets {
+  puts [format "budget %-3s %.3f ns (share %.3f ns, least slack %+.3f ns at %s)" {*}$budget]
 }
 puts ""
 
