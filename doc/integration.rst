@@ -10,10 +10,11 @@ ports, pins, outline, supply pins and register map. What changes at the ports is
 budgets at 7.5 ns (Timing at the ports) and nothing else: the pins are placed from
 release 1.2's pin table, which the floorplan check holds the database to. Inside, the
 ACS lanes have a fourth stage (Pipeline stages), the memories are clocked early by a lead
-of their own, and the figures of run route-2 are these: setup +0.385 ns and hold
-+0.043 ns at the block's worst paths, 29.10 mW in the workload run at the
-typical corner with 7.20 mW in the clock network, and a mean ``core_clk`` arrival
-of 2.921 ns at the slow corner. The figures below that name final-5 or final-6
+of their own, and the figures of run final-7 (recorded, from a clean checkout with an
+empty build folder) are these: setup +0.385 ns and hold +0.043 ns at the block's worst
+paths, 29.10 mW in the workload run at the typical corner with 7.20 mW in the clock
+network, and a mean ``core_clk`` arrival of 2.921 ns at the slow corner. Run route-b, of
+the same RTL, constraints and flow, gave the same figures. The figures below that name final-5 or final-6
 are release 1.2's.
 
 The signed-off database of release 1.2 is that of run final-6 in the flow variant
@@ -284,13 +285,14 @@ Pipeline stages
 The specification limits the worst-path delay of the longest stage from well-signal read
 to metric write to 1.4 times that of the shortest, and keeps each stage inside a window
 (4.7 to 6.55 ns at 7.5 ns, 5.3 to 7.4 ns at 8.47 ns). The table below is the table of
-release 2.0's run route-2. It was printed by ``scripts/stage_table.py`` in ``make signoff``
-on the final database with its own SPEF (``6_final.spef``), at the slow corner with
-``constraints/func.sdc``, the wires at 1.12 times their nominal capacitance and
-propagated clocks. A stage's delay is the data arrival at the D pin of its end register
-less the launching clock's arrival at the start flip-flop, derated by 5% and with
-clock-to-output included. Only flip-flops launch, so the SRAM read is not counted. The
-end registers of each stage are listed in ``flow/stages.tcl``. Stage A0 runs beside E1.
+release 2.0's run final-7 (route-b's was the same). It was printed by
+``scripts/stage_table.py`` in ``make signoff`` on the final database with its own SPEF
+(``6_final.spef``), at the slow corner with ``constraints/func.sdc``, the wires at 1.12
+times their nominal capacitance and propagated clocks. A stage's delay is the data
+arrival at the D pin of its end register less the launching clock's arrival at the start
+flip-flop, derated by 5% and with clock-to-output included. Only flip-flops launch, so
+the SRAM read is not counted. The end registers of each stage are listed in
+``flow/stages.tcl``. Stage A0 runs beside E1.
 
 =====  ==========  ==================================================================================  ==================================================================================
 Stage  Delay (ns)  Startpoint                                                                          Endpoint
@@ -309,6 +311,11 @@ and every stage lies inside the window, A0 with 0.46 ns to spare. The flow repai
 end registers to 0.3 ns of setup slack and A3's to 0.2 ns. Run route-a0, without A0's
 margin, had routed it at 6.650 ns (``runs/speed_2_0.rst``).
 
+Each stage's own budget, the delay that its least-slack path could take and still meet
+setup (the specification, Stage budget), was 6.568 ns for E1, 6.683 for E2, 6.738 for
+E3, 6.593 for A0, 6.671 for A1, 6.780 for A2 and 6.725 for A3 in final-7, so every stage
+lies under its budget and every budget above the window's edge.
+
 Release 1.2's table (run final-5, at 8.47 ns, three ACS stages) had A1 at 7.209 ns,
 A2 6.818, A3 6.350, E1 5.801, E2 5.848 and E3 6.231 ns, a ratio of 1.243.
 
@@ -316,7 +323,7 @@ Cloned registers
 ----------------
 
 Registers that drove more than 24 loads at placement are cloned by location in the
-placement stage, and in release 2.0 their record is that of run route-2.
+placement stage, and in release 2.0 their record is that of run final-7.
 ``flow/clone.tcl`` wrote it as ``clone_record.csv``. Loads are counted through buffers and
 inverters. Slack is setup slack at the slow corner with ``constraints/func.sdc``,
 parasitics estimated from placement and ideal clocks, with the stage margins of the flow
@@ -329,13 +336,13 @@ input. ``scripts/fanout_report.tcl`` then read the record against the final data
 
 Both files are kept in ``runs/`` as ``runs/clone_record_2_0.csv`` and
 ``runs/clone_state_2_0.csv``, generated files copied unchanged from the reports of run
-route-2, one row per cloned register under the header line that the generator writes.
-Release 1.2's are ``runs/clone_record.csv`` and ``runs/clone_state.csv`` (run final-3).
-The table below sums release 2.0's by register group (``lane_pair[*].`` left out of the
-lane names). 139 registers were cloned, every copy is present in the final netlist, and
-no register of the 6,513 drives more than 24 loads. The pair decisions of stage A0 are
-registered twice in the RTL and each copy was cloned again, since each drove 35 or 36
-loads (review F5).
+route-b and equal byte for byte to those of run final-7, one row per cloned register
+under the header line that the generator writes. Release 1.2's are
+``runs/clone_record.csv`` and ``runs/clone_state.csv`` (run final-3). The table below
+sums release 2.0's by register group (``lane_pair[*].`` left out of the lane names). 139
+registers were cloned, every copy is present in the final netlist, and no register of the
+6,513 drives more than 24 loads. The pair decisions of stage A0 are registered twice in
+the RTL and each copy was cloned again, since each drove 35 or 36 loads (review F5).
 
 ========================================================  =====  ======  =============  ============  ================================  ================================  ===============================
 Register group                                            Count  Clones  Fanout before  Fanout after  Worst Q slack before, after (ns)  Worst D slack before, after (ns)  Largest fanout in final netlist
@@ -390,12 +397,12 @@ Views
 ``build/flow/views``, and then checks them. The views of release 1.2 are written from the
 changed database into ``build/flow/views_well_count`` by ``make eco-checks`` of commit
 b0b810c, which ``make signoff`` runs there. Their check passed in run final-6 with a
-worst difference of 2.58 ps against the changed block. The views of route-2 (release
-2.0, not released) passed their check with a worst difference of 0.81 ps. ``flow/views.mk`` holds the rules, and in runs
-final-3 and final-5 ``make signoff`` ran them as ``make views-check views-selftest``.
-Release 1.1 changes no view's name, form or pin. Its timing models carry the latency of
-the new clock tree (Clocks and resets), and final-5's check passed with a worst
-difference of 2.6 ps against the routed block.
+worst difference of 2.58 ps against the changed block. The views of runs route-b and
+final-7 (release 2.0, not released) passed their check with a worst difference of 0.81
+ps. ``flow/views.mk`` holds the rules, and in runs final-3 and final-5 ``make signoff``
+ran them as ``make views-check views-selftest``. Release 1.1 changes no view's name, form
+or pin. Its timing models carry the latency of the new clock tree (Clocks and resets),
+and final-5's check passed with a worst difference of 2.6 ps against the routed block.
 
 =======================================  ==============================================
 File                                     Contents

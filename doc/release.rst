@@ -3,12 +3,30 @@ Release 2.0 (not released)
 
 Release 2.0 is to close release 1.2's function, register map, modes, outline and pins at
 ``core_clk`` 7.5 ns (133 MHz), with a fourth stage in the ACS lanes (the specification,
-Speed grade of release 2.0). It is not released. Its run route-2 met every layout and
-timing check of sign-off (``runs/speed_2_0.rst``), but the locked testbench's
-``registers`` run fails at 7.5 ns, because the locked register-port model counts settled
-accesses only at 8.47 ns, so bench, coverage, mutants and gate-level runs stand open in
-``signoff/pending`` and no release run can pass. No recorded sign-off from a clean
-checkout has been run for it. Release 1.2 stands.
+Speed grade of release 2.0). It is not released, and release 1.2 stands.
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit c834183 (run final-7) ran in a
+clean checkout whose build folder started empty. Every layout and timing check of
+sign-off passed, and so did the project's own scripts; its figures are in
+``runs/signoff.csv`` (``runs/speed_2_0.rst``). The locked testbench's ``registers`` run
+fails at 7.5 ns, because the locked register-port model counts settled accesses only at
+8.47 ns, so bench, coverage, mutants and gate-level runs stand open in
+``signoff/pending``, and no release run can pass until that model follows the period.
+
+=====================================  ==================================================
+Figure (run final-7)                   Value
+=====================================  ==================================================
+Clock                                  ``core_clk`` 7.5 ns (133 MHz), ``cfg_clk`` 20 ns
+Setup slack, ``func``                  +0.385 ns slow, +1.444 typical, +1.768 fast
+Hold slack, ``func``                   +0.043 ns fast, +0.095 typical, +0.197 slow
+Throughput                             125.1 decisions per 1000 cycles
+Outline and pins                       2060.80 x 1288.00 um, pins of release 1.2
+Cells                                  48,304 after synthesis, 50,777 placed
+Static drop                            0.082% on the larger rail (3% allowed)
+Power, workload at typical             29.10 mW, 7.20 mW of it in the clock network
+DRC, LVS, antennas                     clean
+Hand-off views                         checked, worst difference 0.81 ps
+=====================================  ==================================================
 
 Release 1.2
 ===========

@@ -271,7 +271,7 @@ standard-cell area without macros.
      - 0 (sign-off, 862 rules)
      - 823,718
      - ``speed_2_0.rst``
-   * - route-2
+   * - route-b
      - 7d1e900
      - ECO stage, GDS and ``make signoff``
      - +0.385 (sign-off, slow)
@@ -281,3 +281,13 @@ standard-cell area without macros.
      - 0 (sign-off, 862 rules)
      - 823,030
      - ``speed_2_0.rst``
+   * - final-7
+     - c834183 (flow of 7d1e900), clean checkout, empty build folder
+     - ECO stage, GDS and ``make signoff SIGNOFF_ARGS=--record``
+     - +0.385 (sign-off, slow)
+     - 0
+     - +0.043 (sign-off, fast)
+     - 0 (global route)
+     - 0 (sign-off, 862 rules)
+     - 823,030
+     - ``speed_2_0.rst``, ``signoff.csv``

@@ -9,7 +9,7 @@ on its own clock. It is hardened flat on IHP SG13G2 with eight SRAM macros and a
 118 MHz (8.47 ns). Release 2.0, in progress, runs the same function at 133 MHz
 (7.5 ns). The block is flat and has one level.
 
-![Routed design of run route-2 at 7.5 ns](runs/route_2.png)
+![Routed design of runs route-b and final-7 at 7.5 ns, whose pictures are equal](runs/route_b.png)
 
 ## Status
 
@@ -26,33 +26,32 @@ the flow. The RTL is frozen at commit c37d6d3 (the stage A0 of 6795181 and the
 assertions moved in from the testbench); a later RTL change needs a reason from a
 report, a review or a failing test.
 
-Run route-2 (flow of commit 7d1e900, in the checkout's build folder, which was not empty
-but whose every stage was rebuilt) met every layout and timing check of sign-off on its
-database: `make signoff` there ended in SIGNOFF FAIL with 25 checks passed, setup +0.385
-ns, hold +0.043 ns and 29.10 mW. The one failed check, `record`, compares the run with
-`runs/signoff.csv`, which still holds release 1.2's figures at 8.47 ns, and it now
-stands in `signoff/pending` until a recorded run of 2.0. What stands
-open is the locked testbench's `registers` run at 7.5 ns. The locked register-port model
-(`tb/reg_master.sv`) counts a settled access only while `core_clk` is within 1% of its
-constant of 8.47 ns, so the run fails at the grade's period, and with it the bench,
-coverage, mutant and gate-level checks, which need every run to pass. These are the
-rows of `signoff/pending`. The smallest own check stands in: `make function-nominal`
-runs bench, coverage and mutants with a copy of the model at the design's period, and
-passes. Release 2.0 can be declared only at a release run with nothing open, so it
-waits for a register-port model that follows the period.
+Run final-7, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a clean checkout of
+commit c834183 whose build folder started empty (RTL, constraints and flow those of
+commit 7d1e900), met every layout and timing check of sign-off and every own script:
+setup +0.385 ns, hold +0.043 ns, 29.10 mW (goal 33.9) with 7.20 mW in the clock network
+(goal 11.3), stage ratio 1.137, DRC and LVS clean, views within 0.81 ps. Its figures are
+in `runs/signoff.csv`. Its verdict was SIGNOFF FAIL on one check, `record`: the run wrote
+the file and then found nothing to hold under the pending row that had kept `record`
+open until a recorded run of 2.0, and that row was then removed (`runs/speed_2_0.rst`).
 
-No `make signoff SIGNOFF_ARGS=--record` has been run for 2.0 from a clean checkout with
-an empty build folder, so `runs/signoff.csv` still holds final-6's figures of release
-1.2, and the hand-off views of 2.0 were checked on route-2 only.
+What stands open is the locked testbench's `registers` run at 7.5 ns. The locked
+register-port model (`tb/reg_master.sv`) counts a settled access only while `core_clk` is
+within 1% of its constant of 8.47 ns, so the run fails at the grade's period, and with it
+the bench, coverage, mutant and gate-level checks, which need every run to pass. These
+are the rows of `signoff/pending`. The smallest own check stands in: `make
+function-nominal` runs bench, coverage and mutants with a copy of the model at the
+design's period, and passes. Release 2.0 can be declared only at a release run with
+nothing open, so it waits for a register-port model that follows the period.
 
 ## Results against the targets
 
-Release 2.0's figures come from run route-2 (flow of commit 7d1e900), which is not a
-release. Release 1.2's come from run final-6 (commit 0ce2d16) on the changed database,
+Release 2.0's figures come from run final-7 (commit c834183, clean checkout, empty
+build folder), which is not a release; run route-b at 7d1e900 gave the same figures. Release 1.2's come from run final-6 (commit 0ce2d16) on the changed database,
 release 1.1's from run final-5 (commit 2999b78), and release 1.0's from run final-4
 (commit b73caf3). Releases 1.0 to 1.2 ran at 8.47 ns and 2.0 at 7.5 ns.
 
-| Target (the specification's, and the goals of the releases) | Release 2.0, not signed off (route-2, 7d1e900) | Release 1.2 (final-6) | Release 1.1 (final-5) | Release 1.0 (final-4) | Source |
+| Target (the specification's, and the goals of the releases) | Release 2.0, not signed off (final-7, c834183) | Release 1.2 (final-6) | Release 1.1 (final-5) | Release 1.0 (final-4) | Source |
 | --- | --- | --- | --- | --- | --- |
 | Power (workload run, typical corner), goal at most 30 mW (33.9 mW for 2.0) | 29.10 mW (goal at most 33.9 mW at 7.5 ns) | 25.45 mW | 25.43 mW | 39.36 mW | sign-off |
 | Clock network power, goal at most 10 mW (11.3 mW for 2.0) | 7.20 mW (goal at most 11.3 mW) | 6.32 mW | 6.31 mW | 20.04 mW | sign-off |
@@ -60,7 +59,7 @@ release 1.1's from run final-5 (commit 2999b78), and release 1.0's from run fina
 | Hold at every corner, 50 ps uncertainty | +0.043 ns (fast), +0.095 (typical), +0.197 (slow) | +0.049 ns (fast), +0.124 (typical), +0.221 (slow) | +0.049 (fast, at a macro address input), +0.124, +0.221 | +0.074, +0.148, +0.210 | sign-off |
 | Throughput, decisions per 1000 cycles (min 125) | 125.1; mixed well lengths 107.1 | 125.1; mixed well lengths 107.1 | the same | the same | testbench `workload`, `mixed_lengths` |
 | Outline 1.6:1 at 53% starting utilization | 2060.80 x 1288.00 um die, pins of release 1.2 (floorplan check against the pin table) | 2060.80 x 1288.00 um die, unchanged (`frozen`) | 2,654,310 um2 (goal 2,654,311), 53.17% at the floorplan | the same | sign-off, floorplan check |
-| Stage balance, longest within 1.4 x shortest | 1.137 (A0 6.088 ns, A1 5.356 ns); every stage in the 4.7 to 6.55 ns window | 1.239 (A1 7.211 ns, E1 5.819 ns) | 1.243 (A1 7.209 ns, E1 5.801 ns); every stage in the plan's 5.3 to 7.4 ns window | 1.274 | stage table |
+| Stage balance, longest within 1.4 x shortest | 1.137 (A0 6.088 ns, A1 5.356 ns); every stage in the 4.7 to 6.55 ns window and under its own budget (6.568 to 6.780 ns) | 1.239 (A1 7.211 ns, E1 5.819 ns) | 1.243 (A1 7.209 ns, E1 5.801 ns); every stage in the plan's 5.3 to 7.4 ns window | 1.274 | stage table |
 | No steering register over 24 loads | 24 at most over 6,513 registers; 139 cloned registers | 24 at most over 6,221 registers | 24 at most over 6,188 registers; 104 cloned registers | the same | fanout report |
 | Registers on port paths within 500 ps of the mean | 123 ps (`core_clk`) | 188 ps (`core_clk`) | 175 ps (`core_clk`), 84 ps (`cfg_clk`) | 179 ps, 43 ps | sign-off |
 | Clock-pin slew at typical within 150 ps | 109.9 ps | 107.7 ps | 107.7 ps | 121.1 ps | sign-off |
@@ -74,7 +73,7 @@ release 1.1's from run final-5 (commit 2999b78), and release 1.0's from run fina
 | Mutants caught, all modules (bar 26 of 30) | open (`registers`); 27 of 30 in `make function-nominal` | 27 of 30 (5 proved equivalent, 2 set aside) | 27 of 30 | the same | sign-off 1.6d |
 | Mutants caught, control logic (bar 14 of 20) | open (`registers`); 18 of 20 in `make function-nominal` | 18 of 20 (3 proved equivalent, 2 set aside) | 16 of 20 (18 of 20 with the testbench of 2057257) | 16 of 20 | sign-off 1.6d |
 | Line and branch coverage (90%) | open (`registers`); 99.2% of lines, 98.8% of branches in `make function-nominal` | 99.2% of lines, 98.8% of branches | the same | the same | sign-off |
-| Hand-off views against the routed block | passed (tolerance 10 ps) on route-2 | passed (tolerance 10 ps), worst difference 2.58 ps | passed, 2.6 ps | passed | views check |
+| Hand-off views against the routed block | passed (tolerance 10 ps), worst difference 0.81 ps | passed (tolerance 10 ps), worst difference 2.58 ps | passed, 2.6 ps | passed | views check |
 Sign-off's DRC note says that density was not checked, and LVS and DRC treat the SRAMs
 as black boxes. The DRC of final-5 and of both configurations of final-6 ran all 862
 rules of the deck. The release runs ran the deck without the kit's extra rules, as the
@@ -96,20 +95,17 @@ and `traceback_engine` as RTL assertions, the seeded runs at the grade's period 
 listed miss, the stand-in function configuration, the extra bench that catches survivor
 14, the A0 checker, the pin table of release 1.2 and the floorplan check against it, the
 memory lead per macro, the rebalance on global-route parasitics, the fitted layer
-capacitance, and run route-2 with every layout and timing check of sign-off passing
-(`runs/speed_2_0.rst`).
+capacitance and its generator (`make rc-fit`), each stage's own budget in the stage
+table (review F2), and run final-7, the recorded sign-off from a clean checkout with an
+empty build folder, with every layout and timing check of sign-off and every own script
+passing (`runs/speed_2_0.rst`, `runs/signoff.csv`).
 
 Open for release 2.0:
 
 - the locked testbench's `registers` run fails at 7.5 ns (`signoff/pending`, Status
   above), so bench, coverage, mutants and gate-level runs stand open, and no release run
   can pass;
-- no `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
-  folder, so `runs/signoff.csv` is release 1.2's (its `record` check stands in
-  `signoff/pending`), and `doc/release.rst` lists 2.0 as not released;
-- the review's F2 (the stage budget taken from one path's share; A3 loses 0.43 ns of
-  skew to the store's branches) is answered only by route-2's table, in which every stage
-  is inside the window;
+- `doc/release.rst` lists 2.0 as not released, and release 1.2 stands;
 - the mutant draw at a release would count only the locked bench, 26 of 30, with no
   margin on the bar; survivors 12, 16 and 37 (all modules) and 100 and 110 (control)
   rest on written arguments (`runs/mutants.rst`);
@@ -159,9 +155,11 @@ Weaknesses found and not yet answered:
 - the cone extraction of release 1.2 matched nets by their values on random vectors,
   which is not a proof; sign-off's `equiv` proved the changed netlist against the
   patched synthesis, and the wrap of the counts at 65,536 is tested in the model only;
-- the layer capacitance for the global-route estimate is a fit to one routed database of
-  release 1.2; at the 90th percentile long nets still come out 18 to 24% under their
-  extracted load;
+- the layer capacitance for the global-route estimate was fitted on one routed database
+  of release 1.2 by a script that was not kept; its generator (`make rc-fit`) was written
+  afterwards and run on final-7 only, where it fitted values within 5.3% of those in use,
+  and the global-route estimate of nets over 400 um still ranges from 18.2% under (10th
+  percentile) to 34.0% over (90th) their extracted load (`runs/speed_2_0.rst`);
 - the memory lead per macro is capped at 1.2 ns, which every macro reaches, so the even
   split of read and input slack that the rule aims at is not reached;
 - the level table of `scripts/flow_power` counts inverters below some gates of release
@@ -183,6 +181,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make views` | the hand-off views of the final database (GDS, LEF abstract, netlist, SPEF and Liberty at each corner, SDC of both modes) and their check |
 | `make signoff` | the database to GDS, the project's own scripts and the views, then `signoff run signoff/basecaller.toml` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make function-nominal` | bench, coverage and mutants with the locked register-port model copied at the design's period (`scripts/nominal_period`, `signoff/basecaller_nominal.toml`), the stand-in for the checks that the locked model keeps open at 7.5 ns |
+| `make rc-fit` | the fit of layer capacitance to a routed database's extraction that `flow/rc.tcl` uses, and the global-route estimate of long nets against extraction |
 | `make pin-table` | the pin table of the final database (`scripts/pin_table.py`); the floorplan check holds a database to `flow/pins_release_1_2.csv` |
 | `make count` | cells and area per unit |
 | `make flow-power POWER_STAGE=cts` | the workload power of the database of a flow stage (`place`, `cts` or `grt`), by part, by tree level, by gated branch and by register activity |
@@ -200,7 +199,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `tests/` | the own checks' testbenches (scan shift, four-state reset, the A0 checker, the traceback queue bench); `tests/cases/` holds generated test inputs and expected outputs |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | flow settings, one Tcl file per stage, the corner parasitics, release 1.2's pin table and the ECO stage |
-| `scripts/` | the floorplan and scan check, the stage table, the fanout report, the views check, the scan shift simulation and the workload power of a flow database |
+| `scripts/` | the floorplan and scan check, the stage table with each stage's budget, the fanout report, the views check, the scan shift simulation, the workload power of a flow database, the pin table and the layer capacitance fit |
 | `signoff/` | the sign-off configuration, the stand-in configuration of the function checks, the locked limits and the open items |
 | `doc/` | the specification, the interface, the integration notes, the design review and the release notes |
 | `runs/` | the run table and a record of each run |
