@@ -171,7 +171,7 @@ checks-selftest: place
 
 VERIF = build/verif
 
-.PHONY: xcheck lint-lanes bench-seeds bench-seeds-ci verif-selftest
+.PHONY: xcheck lint-lanes bench-seeds bench-seeds-ci verif-selftest queue-cover
 xcheck:
 	scripts/xcheck
 
@@ -194,8 +194,15 @@ bench-seeds:
 bench-seeds-ci:
 	$(BENCH_SEEDS) --seeds 2
 
+# the extra bench's two runs (signoff/basecaller.toml) must each reach three queued final
+# jobs in the engine that tb/README.rst names, with tests/queue_cover.sv bound in
+queue-cover:
+	scripts/queue_cover 0:0 8:1 --work $(VERIF)/queue_cover
+
 verif-selftest:
 	mkdir -p $(VERIF)
+	! scripts/queue_cover 0:1 --work $(VERIF)/queue_cover > $(VERIF)/selftest_queue.log 2>&1
+	grep -q 'engine 1 queued at most 1 final jobs, not 3' $(VERIF)/selftest_queue.log
 	! scripts/xcheck +float=reg_addr > $(VERIF)/selftest_xcheck.log 2>&1
 	grep -q 'xcheck: FAIL, reg_err is x' $(VERIF)/selftest_xcheck.log
 	! scripts/lint_lanes 8 > $(VERIF)/selftest_lanes.log 2>&1
@@ -240,7 +247,7 @@ scan-sim-selftest: finish
 # side by side, each in its own order
 .PHONY: ci-function ci-flow
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck bench-seeds-ci verif-selftest signoff-function function-nominal
+	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck bench-seeds-ci queue-cover verif-selftest signoff-function function-nominal
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest

@@ -93,8 +93,9 @@ testbench, the plan of the speed grade in the specification and its review (F1 t
 `doc/design_review.rst`), the stage A0 and the RTL freeze, the invariants of `config_regs`
 and `traceback_engine` as RTL assertions, the seeded runs at the grade's period with a
 listed miss, the stand-in function configuration, the extra bench that catches survivor
-14, the A0 checker, the pin table of release 1.2 and the floorplan check against it, the
-memory lead per macro, the rebalance on global-route parasitics, the fitted layer
+14 and its cover of three queued final jobs (`make queue-cover`, reached at every resume
+phase), the A0 checker, the pin table of release 1.2 and the floorplan check against it,
+the memory lead per macro, the rebalance on global-route parasitics, the fitted layer
 capacitance and its generator (`make rc-fit`), each stage's own budget in the stage
 table (review F2), and run final-7, the recorded sign-off from a clean checkout with an
 empty build folder, with every layout and timing check of sign-off and every own script
@@ -109,8 +110,7 @@ Open for release 2.0:
 - the mutant draw at a release would count only the locked bench, 26 of 30, with no
   margin on the bar; survivors 12, 16 and 37 (all modules) and 100 and 110 (control)
   rest on written arguments (`runs/mutants.rst`);
-- the extra bench reaches three queued final jobs only through the exact schedule, and
-  the A0 checker is written for four lanes;
+- the A0 checker is written for four lanes;
 - two lanes (`ACS_LANES` = 2) elaborate and pass lint, but the testbench runs four.
 
 Closed for release 1.2: the testbench passes from random initial values at 20 seeds of
@@ -175,7 +175,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command (16 minutes from a clean clone of f05cbe9 with an empty HOME on 15 cores; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, two seeds of every testbench run from random initial values with `registers` as a listed miss, the self-tests, `signoff` function checks (lock, design, bench, coverage, mutants, with the open rows), `make function-nominal`, and beside them the flow through placement with its checks (the pin table among them), the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test |
+| `make ci` | the test command (16 minutes from a clean clone of f05cbe9 with an empty HOME on 15 cores; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, two seeds of every testbench run from random initial values with `registers` as a listed miss, the extra bench's queue cover, the self-tests, `signoff` function checks (lock, design, bench, coverage, mutants, with the open rows), `make function-nominal`, and beside them the flow through placement with its checks (the pin table among them), the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test |
 | `make place` | synthesis, floorplan and placement (each stage reruns only when the content of its inputs changes) |
 | `make finish` | scan stitching, clock trees, routing, fill, the ECO stage on the routed database and the GDS |
 | `make views` | the hand-off views of the final database (GDS, LEF abstract, netlist, SPEF and Liberty at each corner, SDC of both modes) and their check |
@@ -186,6 +186,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make count` | cells and area per unit |
 | `make flow-power POWER_STAGE=cts` | the workload power of the database of a flow stage (`place`, `cts` or `grt`), by part, by tree level, by gated branch and by register activity |
 | `make bench-seeds` | every testbench run from random initial values at the grade's period, at 20 seeds (`registers`, `core_reset` and `cfg_reset` at 40), with the checks of `tb/invariants.sv` and `tests/a0_check.sv`; `registers` must miss exactly as listed; CI runs two seeds of each (`make bench-seeds-ci`) |
+| `make queue-cover` | the extra bench `traceback_queue_tb` with a cover bound into each traceback engine: each run must queue three final jobs in its engine |
 | `make stages`, `make fanout`, `make check-floorplan`, `make xcheck`, `make lint-lanes`, `make scan-sim` | the project's own checks |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 
@@ -196,7 +197,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench (its runs are listed in `tb/README.rst`) |
 | `model/` | the reference model, the schedule model and their tests, the case generator |
-| `tests/` | the own checks' testbenches (scan shift, four-state reset, the A0 checker, the traceback queue bench); `tests/cases/` holds generated test inputs and expected outputs |
+| `tests/` | the own checks' testbenches (scan shift, four-state reset, the A0 checker, the traceback queue bench and its cover); `tests/cases/` holds generated test inputs and expected outputs |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | flow settings, one Tcl file per stage, the corner parasitics, release 1.2's pin table and the ECO stage |
 | `scripts/` | the floorplan and scan check, the stage table with each stage's budget, the fanout report, the views check, the scan shift simulation, the workload power of a flow database, the pin table and the layer capacitance fit |
