@@ -111,7 +111,11 @@ Open for release 2.0:
   margin on the bar; survivors 12, 16 and 37 (all modules) and 100 and 110 (control)
   rest on written arguments (`runs/mutants.rst`);
 - the A0 checker is written for four lanes;
-- two lanes (`ACS_LANES` = 2) elaborate and pass lint, but the testbench runs four.
+- two lanes (`ACS_LANES` = 2) elaborate and pass lint, and one run of the bench at seed 1
+  on a two-lane copy of the RTL matched every output beat it compared, failing only on
+  the bench's four-lane expectations (INFO, first-beat bounds) and on the four-lane rule
+  `first_metrics` of `tb/invariants.sv` (`tb/README.rst`, Two lanes); no CI check runs two
+  lanes.
 
 Closed for release 1.2: the testbench passes from random initial values at 20 seeds of
 every run and 40 of `registers`, `core_reset` and `cfg_reset` (`make bench-seeds`,
