@@ -47,7 +47,10 @@ nothing open, so it waits for a register-port model that follows the period.
 ## Results against the targets
 
 Release 2.0's figures come from run final-7 (commit c834183, clean checkout, empty
-build folder), which is not a release; run route-b at 7d1e900 gave the same figures. Release 1.2's come from run final-6 (commit 0ce2d16) on the changed database,
+build folder), which is not a release; run route-b at 7d1e900 gave the same figures. The
+commits after c834183 change scripts, tests, the Makefile and documents, and
+`flow/rc.tcl` by a comment only.
+Release 1.2's come from run final-6 (commit 0ce2d16) on the changed database,
 release 1.1's from run final-5 (commit 2999b78), and release 1.0's from run final-4
 (commit b73caf3). Releases 1.0 to 1.2 ran at 8.47 ns and 2.0 at 7.5 ns.
 
@@ -183,7 +186,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan and placement (each stage reruns only when the content of its inputs changes) |
 | `make finish` | scan stitching, clock trees, routing, fill, the ECO stage on the routed database and the GDS |
 | `make views` | the hand-off views of the final database (GDS, LEF abstract, netlist, SPEF and Liberty at each corner, SDC of both modes) and their check |
-| `make signoff` | the database to GDS, the project's own scripts and the views, then `signoff run signoff/basecaller.toml` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the database to GDS, the project's own scripts and the views, then `signoff run signoff/basecaller.toml` (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); 79 minutes from an empty build folder with `NUM_CORES=8` (run final-7), 42 of them in the flow |
 | `make function-nominal` | bench, coverage and mutants with the locked register-port model copied at the design's period (`scripts/nominal_period`, `signoff/basecaller_nominal.toml`), the stand-in for the checks that the locked model keeps open at 7.5 ns |
 | `make rc-fit` | the fit of layer capacitance to a routed database's extraction that `flow/rc.tcl` uses, and the global-route estimate of long nets against extraction |
 | `make pin-table` | the pin table of the final database (`scripts/pin_table.py`); the floorplan check holds a database to `flow/pins_release_1_2.csv` |
