@@ -49,7 +49,9 @@ nothing open, so it waits for a register-port model that follows the period.
 Release 2.0's figures come from run final-7 (commit c834183, clean checkout, empty
 build folder), which is not a release; run route-b at 7d1e900 gave the same figures. The
 commits after c834183 change scripts, tests, the Makefile and documents, and
-`flow/rc.tcl` by a comment only.
+`flow/rc.tcl` by a comment only. `make finish` at commit 394f679 from an empty build
+folder gave final-7's placed database, DEF and netlist byte for byte, and a GDS that
+KLayout's layout compare found equal.
 Release 1.2's come from run final-6 (commit 0ce2d16) on the changed database,
 release 1.1's from run final-5 (commit 2999b78), and release 1.0's from run final-4
 (commit b73caf3). Releases 1.0 to 1.2 ran at 8.47 ns and 2.0 at 7.5 ns.
