@@ -12,6 +12,9 @@ sign-off passed, and so did the project's own scripts; its figures are in
 fails at 7.5 ns, because the locked register-port model counts settled accesses only at
 8.47 ns, so bench, coverage, mutants and gate-level runs stand open in
 ``signoff/pending``, and no release run can pass until that model follows the period.
+``signoff run signoff/basecaller.toml --release`` at commit 392f12d, on a database
+rebuilt from an empty build folder and equal to final-7's (run release-4), failed
+bench, coverage, mutants and gatesim on that run alone and passed the other 26 checks.
 
 =====================================  ==================================================
 Figure (run final-7)                   Value

@@ -291,3 +291,13 @@ standard-cell area without macros.
      - 0 (sign-off, 862 rules)
      - 823,030
      - ``speed_2_0.rst``, ``signoff.csv``
+   * - release-4
+     - 392f12d, database of ``make finish`` at 394f679 (equal to final-7's)
+     - ``signoff run --release``
+     - +0.385 (sign-off, slow)
+     - 0
+     - +0.043 (sign-off, fast)
+     - 0 (global route)
+     - 0 (sign-off, release rules)
+     - 823,030
+     - ``speed_2_0.rst``

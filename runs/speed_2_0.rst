@@ -256,3 +256,28 @@ within 5.3% of this fit, Metal2 the furthest, so they were kept. A fit by layer 
 alone leaves a spread of about 20 to 30% either way on single nets, which the slew and
 capacitance margins of 80% cover. The decoded signal wire (2,524 mm) and the clock nets'
 (265 mm, decoded the same way and left out of the fit) add up to sign-off's 2,789 mm.
+
+Release-4: release run on main
+------------------------------
+
+``make finish NUM_CORES=8`` at commit 394f679, from an empty build folder, rebuilt
+final-7's database exactly (placed database, DEF and netlist equal byte for byte, GDS
+equal by KLayout's layout compare; the SPEF differs in its date line only). On that
+database, ``signoff run signoff/basecaller.toml --release`` at commit 392f12d ran every
+check with the release bars, under which nothing may stand open:
+
+.. code-block:: text
+
+   FAIL  bench        14 of 15 items passed, 85 s
+           fail run/test=registers: BENCH FAIL cycle 23501: 0 of 16 reads were raised once the port was ready, ...
+   ERROR coverage     1 of 2 items passed, 87 s
+   ERROR mutants      0 of 1 items passed, 284 s
+   FAIL  gatesim      20 of 22 items passed, 383 s
+   PASS  drc          3 of 3 items passed, 691 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL basecaller (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+
+The four failed checks are the rows of ``signoff/pending``, all from the locked
+``registers`` run; every other check passed with the release bars, the record within 2%
+among them. Release 2.0 is therefore not declared.

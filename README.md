@@ -42,7 +42,9 @@ the bench, coverage, mutant and gate-level checks, which need every run to pass.
 are the rows of `signoff/pending`. The smallest own check stands in: `make
 function-nominal` runs bench, coverage and mutants with a copy of the model at the
 design's period, and passes. Release 2.0 can be declared only at a release run with
-nothing open, so it waits for a register-port model that follows the period.
+nothing open, so it waits for a register-port model that follows the period. The
+release run on main's database (run release-4 at commit 392f12d) failed exactly those
+four checks, and the other 26 passed with the release bars.
 
 ## Results against the targets
 
