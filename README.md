@@ -172,7 +172,9 @@ Weaknesses found and not yet answered:
   and the global-route estimate of nets over 400 um still ranges from 18.2% under (10th
   percentile) to 34.0% over (90th) their extracted load (`runs/speed_2_0.rst`);
 - the memory lead per macro is capped at 1.2 ns, which every macro reaches, so the even
-  split of read and input slack that the rule aims at is not reached;
+  split of read and input slack that the rule aims at is not reached; sign-off's worst
+  setup path in final-7 (+0.385 ns) runs from `registered_metric` into the flow
+  minimum's `done_margin`, not from a memory;
 - the level table of `scripts/flow_power` counts inverters below some gates of release
   1.0's tree, which were not examined.
 
@@ -186,7 +188,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command (16 minutes from a clean clone of f05cbe9 with an empty HOME on 15 cores; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, two seeds of every testbench run from random initial values with `registers` as a listed miss, the extra bench's queue cover, the self-tests, `signoff` function checks (lock, design, bench, coverage, mutants, with the open rows), `make function-nominal`, and beside them the flow through placement with its checks (the pin table among them), the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test |
+| `make ci` | the test command (16 minutes from a clean clone of 74be528 with an empty HOME on 15 cores; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, two seeds of every testbench run from random initial values with `registers` as a listed miss, the extra bench's queue cover, the self-tests, `signoff` function checks (lock, design, bench, coverage, mutants, with the open rows), `make function-nominal`, and beside them the flow through placement with its checks (the pin table among them), the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test |
 | `make place` | synthesis, floorplan and placement (each stage reruns only when the content of its inputs changes) |
 | `make finish` | scan stitching, clock trees, routing, fill, the ECO stage on the routed database and the GDS |
 | `make views` | the hand-off views of the final database (GDS, LEF abstract, netlist, SPEF and Liberty at each corner, SDC of both modes) and their check |
