@@ -48,7 +48,7 @@ switch $::env(MODE) {
       }
     }
     source $::env(RC_TCL)
-    # nominal capacitance: the session's one scene takes the slow factor, set to 1 here
+    # nominal capacitance: with one scene loaded rc_apply takes the slow factor, set to 1 here
     set ::rc_scale {slow 1.0}
     rc_apply
     # the router's guides can't be read back for an estimate, so the database is
