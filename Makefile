@@ -129,19 +129,12 @@ clean-flow:
 SIGNOFF_CONFIG = signoff/basecaller.toml
 PLACED_ODB = $(RESULTS)/3_place.odb
 
-.PHONY: model-test signoff-function function-nominal signoff-early fanout stages ci
+.PHONY: model-test signoff-function signoff-early fanout stages ci
 model-test:
 	python3 -m pytest -q model
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
-
-# the locked register master takes 8.47 ns as the nominal core_clk period, so its
-# registers run fails at any other. this configuration runs bench, coverage and mutants
-# with a copy of it at the period of design.json, which no release accepts
-function-nominal:
-	scripts/nominal_period
-	signoff run signoff/basecaller_nominal.toml --only bench,coverage,mutants --out build/signoff/nominal -j 4
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j 4
@@ -171,22 +164,27 @@ checks-selftest: place
 
 VERIF = build/verif
 
-.PHONY: xcheck lint-lanes bench-seeds bench-seeds-ci verif-selftest queue-cover
+.PHONY: xcheck lint-lanes bench-seeds bench-seeds-ci verif-selftest queue-cover scan-shift reg-port-reset
 xcheck:
 	scripts/xcheck
 
 lint-lanes:
 	scripts/lint_lanes 4 2
 
+# rtl simulation of scan shift and capture after a drained well, at both lane counts
+scan-shift:
+	scripts/scan_shift --work $(VERIF)/scan_shift
+
+# a core reset inside an ack cycle with the next request raised in the cycle after reg_ack,
+# in test and functional mode, at both lane counts and at 7.5 and 8.47 ns
+reg-port-reset:
+	scripts/reg_port_reset --work $(VERIF)/reg_port_reset
+
 # the testbench from random initial values, every run at several seeds and at the first
 # clock's period of design.json. the decoder rules of tb/invariants.sv and the stage A0
 # checks of tests/a0_check.sv bind into the rtl, which signoff's bench may not, so those
 # files are compiled here beside the bench
-# registers is listed as a miss at 7.5 ns (signoff/pending): every seed must fail with
-# the locked register-port model's one fault and nothing else
-REGISTERS_MISS = registers=0 of 16 reads were raised once the port was ready
-BENCH_SEEDS = scripts/bench_seeds --jobs 4 --work $(VERIF)/seeds --with tb/invariants.sv --with tests/a0_check.sv \
-  --known-miss "$(REGISTERS_MISS)"
+BENCH_SEEDS = scripts/bench_seeds --jobs 4 --work $(VERIF)/seeds --with tb/invariants.sv --with tests/a0_check.sv
 
 bench-seeds:
 	$(BENCH_SEEDS) --seeds 20 --seeds-for registers=40 --seeds-for core_reset=40 --seeds-for cfg_reset=40
@@ -226,11 +224,22 @@ verif-selftest:
 	! scripts/bench_seeds --jobs 4 --work $(VERIF)/selftest_a0 --with tests/a0_check.sv \
 	  --rtl $(VERIF)/selftest_pattern --runs workload --seeds 1 > $(VERIF)/selftest_a0.log 2>&1
 	grep -q 'a0_check: A0 read of state 1 is 57311, expected 65535' $(VERIF)/selftest_a0.log
-	mkdir -p build/function/selftest
-	grep -v 'localparam real CORE_PERIOD = 8.47;' tb/reg_master.sv > build/function/selftest/reg_master.sv
-	! scripts/nominal_period --reg-master build/function/selftest/reg_master.sv --out build/function/selftest \
-	  > $(VERIF)/selftest_nominal.log 2>&1
-	grep -q "nominal_period: FAIL, 'localparam real CORE_PERIOD = 8.47;' occurs 0 times" $(VERIF)/selftest_nominal.log
+	rm -rf $(VERIF)/selftest_scan_rtl
+	mkdir -p $(VERIF)/selftest_scan_rtl
+	cp rtl/*.sv $(VERIF)/selftest_scan_rtl/
+	sed -i 's/ || test_enable || shifted)/)/' $(VERIF)/selftest_scan_rtl/traceback_engine.sv
+	! scripts/scan_shift --lanes 4 --rtl $(VERIF)/selftest_scan_rtl --work $(VERIF)/selftest_scan_shift \
+	  > $(VERIF)/selftest_scan_shift.log 2>&1
+	grep -q 'scan_shift: FAIL, ACS_LANES=4: .*traceback reads the record of flow 0' $(VERIF)/selftest_scan_shift.log
+	rm -rf $(VERIF)/selftest_tag
+	mkdir -p $(VERIF)/selftest_tag
+	cp rtl/*.sv $(VERIF)/selftest_tag/
+	sed -i 's/ & (acknowledge_tag_sync == hold_tag);/;/' $(VERIF)/selftest_tag/reg_port_cfg.sv
+	! scripts/reg_port_reset --rtl $(VERIF)/selftest_tag --work $(VERIF)/selftest_reg_port --lanes 4 --periods 7.5 \
+	  > $(VERIF)/selftest_reg_port.log 2>&1
+	grep -q 'test mode, info: [1-9][0-9]* of' $(VERIF)/selftest_reg_port.log
+	grep -q 'functional mode, info: [1-9][0-9]* of' $(VERIF)/selftest_reg_port.log
+	grep -q 'INFO read answered with reg_rdata 0x00000000, reg_err 0, expected 0x00000014' $(VERIF)/selftest_reg_port.log
 
 SCAN_SIM = scripts/scan_sim --odb $(ROUTED_ODB) --chains $(RESULTS)/scan_chains.txt
 
@@ -247,7 +256,7 @@ scan-sim-selftest: finish
 # side by side, each in its own order
 .PHONY: ci-function ci-flow
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck bench-seeds-ci queue-cover verif-selftest signoff-function function-nominal
+	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck scan-shift reg-port-reset bench-seeds-ci queue-cover verif-selftest signoff-function
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest

@@ -82,3 +82,6 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # the capturing side samples only after the synchronized level, so no hold check applies
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# the acknowledge tag changes one core_clk cycle after the acknowledge falls, and the pair
+# must reach its synchronizers in that order, so the acknowledge is bound to half a period
+set_max_delay 3.75 -ignore_clock_latency -to [get_pins reg_port_cfg.acknowledge_stage.first_stage*/D]

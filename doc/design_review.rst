@@ -91,10 +91,13 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
        request so that its acknowledge lands on the next one.
      - moderate
      - Holds without reset, fields registered on the first rise, ``reg_ack`` held back by
-       a ``cfg_clk`` copy of the core reset.
+       a ``cfg_clk`` copy of the core reset, and a request tag returned with the
+       acknowledge, so that an acknowledge answers only the request it was performed for.
      - ``core_reset`` (refused table write, short resets in penalty-write traffic),
        ``cfg_reset`` (write cut by a cfg reset), both from random initial values at 40
-       seeds (``make bench-seeds``)
+       seeds (``make bench-seeds``), and ``make reg-port-reset`` (core resets inside the
+       acknowledge cycle with the next request raised in the cycle after it, in test mode
+       and in functional mode)
    * - R10
      - After a one-cycle cfg reset a new request takes the old acknowledge.
      - moderate

@@ -387,7 +387,13 @@ flag and write data stable in hold registers while the level travels. The core s
 registers the fields when its synchronized request first rises, performs the access in a
 fixed number of cycles, keeps the read data and error in hold registers, and raises an
 acknowledge level, which it lowers after the request level falls. The hold registers
-have no reset. The configuration registers (control, status, penalties, flow order, Phred
+have no reset. Each request also carries a tag bit, which the ``cfg_clk`` side turns over
+with every new request. The core returns the tag of the access it performed beside its
+acknowledge, and the ``cfg_clk`` side takes an acknowledge only with the tag of the
+request in flight. The core also lowers its acknowledge when the tag turns over, so an
+access repeated after a core reset inside the acknowledge cycle is never taken for the
+request that follows it. The returned tag has no reset, so that a core reset changes only
+the acknowledge of the pair. The configuration registers (control, status, penalties, flow order, Phred
 table) are ``core_clk`` flops beside the logic that reads them, and the emission tables are
 SRAM. The interface specification gives the map, the access rules and the reset
 behaviour.
@@ -408,6 +414,9 @@ Signal                                  Direction     Scheme
 ======================================  ============  ==================================
 request level                           cfg to core   two-flop synchronizer
 acknowledge level                       core to cfg   two-flop synchronizer, resets to 1
+request tag                             cfg to core   two-flop synchronizer
+acknowledge tag                         core to cfg   two-flop synchronizer, changes only
+                                                      while the acknowledge is low
 address, write flag, write data holds   cfg to core   held, qualified by the request
 read data and error holds               core to cfg   held, qualified by the acknowledge
 ``core_rst_n``                          to cfg        reset synchronizer

@@ -267,7 +267,20 @@ module acs_lane #(
     end
   end
 
-  assert property (@(posedge clock) disable iff (!reset_n) !a3_valid || !total[17]);
-  assert property (@(posedge clock) disable iff (!reset_n) !a2_valid || final_second >= final_best);
+`ifndef SYNTHESIS
+  // scan shift, and the capture cycles after it, leave every register arbitrary, so the
+  // checks rest from scan_en until the next reset
+  bit shifted = 1'b0;
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clock) disable iff (!reset_n || test_enable || shifted) !a3_valid || !total[17]);
+  assert property (@(posedge clock) disable iff (!reset_n || test_enable || shifted) !a2_valid || final_second >= final_best);
+`endif
 
 endmodule

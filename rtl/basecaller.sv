@@ -37,6 +37,8 @@ module basecaller #(
 
   logic                   request;
   logic                   acknowledge;
+  logic                   acknowledge_tag;
+  logic                   hold_tag;
   logic                   hold_write;
   logic [11:0]            hold_address;
   logic [31:0]            hold_write_data;
@@ -157,7 +159,9 @@ module basecaller #(
     .hold_write      (hold_write),
     .hold_address    (hold_address),
     .hold_write_data (hold_write_data),
+    .hold_tag        (hold_tag),
     .acknowledge     (acknowledge),
+    .acknowledge_tag (acknowledge_tag),
     .hold_read_data  (hold_read_data),
     .hold_error      (hold_error)
   );
@@ -170,7 +174,9 @@ module basecaller #(
     .hold_write        (hold_write),
     .hold_address      (hold_address),
     .hold_write_data   (hold_write_data),
+    .hold_tag          (hold_tag),
     .acknowledge       (acknowledge),
+    .acknowledge_tag   (acknowledge_tag),
     .hold_read_data    (hold_read_data),
     .hold_error        (hold_error),
     .access_valid      (access_valid),

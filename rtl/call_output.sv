@@ -257,7 +257,20 @@ module call_output (
     end
   end
 
-  fifo_no_overrun: assert property (@(posedge clock)
+`ifndef SYNTHESIS
+  // scan shift, and the capture cycles after it, leave every register arbitrary, so the
+  // check rests from scan_en until the next reset
+  bit shifted = 1'b0;
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  fifo_no_overrun: assert property (@(posedge clock) disable iff (test_enable || shifted)
     ~push | ~shifted_valid[ENTRIES - 1]);
+`endif
 
 endmodule

@@ -350,10 +350,23 @@ module decoder_core #(
 
   assign decoder_busy = (|slot_busy) | (|stage_valid);
 
+`ifndef SYNTHESIS
+  // scan shift, and the capture cycles after it, leave every register arbitrary, so the
+  // checks rest from scan_en until the next reset
+  bit shifted = 1'b0;
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      shifted <= 1'b1;
+    end
+  end
+
   // schedule checks
-  assert property (@(posedge clock) disable iff (!reset_n) !(stage_valid[A0] && !stage_first[A0] && stage_valid[A3] && stage_slot[A0] == stage_slot[A3] && stage_bank[A0] != stage_bank[A3]));
-  assert property (@(posedge clock) disable iff (!reset_n) !(stage_valid[RESULT] && stage_cycle[RESULT] == 4'(32 / ACS_LANES - 1) && stage_valid[A1] && stage_slot[A1] == stage_slot[RESULT]));
-  assert property (@(posedge clock) disable iff (!reset_n) !(stage_valid[RESULT] && stage_cycle[RESULT] == 4'(32 / ACS_LANES - 1) && issue_slot == stage_slot[RESULT]));
-  assert property (@(posedge clock) disable iff (!reset_n) !(flow_done && !survivor_valid));
+  assert property (@(posedge clock) disable iff (!reset_n || test_enable || shifted) !(stage_valid[A0] && !stage_first[A0] && stage_valid[A3] && stage_slot[A0] == stage_slot[A3] && stage_bank[A0] != stage_bank[A3]));
+  assert property (@(posedge clock) disable iff (!reset_n || test_enable || shifted) !(stage_valid[RESULT] && stage_cycle[RESULT] == 4'(32 / ACS_LANES - 1) && stage_valid[A1] && stage_slot[A1] == stage_slot[RESULT]));
+  assert property (@(posedge clock) disable iff (!reset_n || test_enable || shifted) !(stage_valid[RESULT] && stage_cycle[RESULT] == 4'(32 / ACS_LANES - 1) && issue_slot == stage_slot[RESULT]));
+  assert property (@(posedge clock) disable iff (!reset_n || test_enable || shifted) !(flow_done && !survivor_valid));
+`endif
 
 endmodule

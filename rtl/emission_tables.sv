@@ -139,6 +139,19 @@ module emission_tables (
     assign table_read_data[16*copy +: 16] = selected_word[32*half_bit+16*copy +: 16];
   end
 
-  assert property (@(posedge clock) disable iff (!reset_n) !(table_request && issue_valid));
+`ifndef SYNTHESIS
+  // scan shift, and the capture cycles after it, leave every register arbitrary, so the
+  // check rests from scan_en until the next reset
+  bit shifted = 1'b0;
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clock) disable iff (!reset_n || test_enable || shifted) !(table_request && issue_valid));
+`endif
 
 endmodule

@@ -199,7 +199,20 @@ module flow_minimum #(
     end
   end
 
-  assert property (@(posedge clock) disable iff (!reset_n) !valid || (winner & (winner - 1'b1)) == '0);
-  assert property (@(posedge clock) disable iff (!reset_n) !valid || winner != '0);
+`ifndef SYNTHESIS
+  // scan shift, and the capture cycles after it, leave every register arbitrary, so the
+  // checks rest from scan_en until the next reset
+  bit shifted = 1'b0;
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clock) disable iff (!reset_n || test_enable || shifted) !valid || (winner & (winner - 1'b1)) == '0);
+  assert property (@(posedge clock) disable iff (!reset_n || test_enable || shifted) !valid || winner != '0);
+`endif
 
 endmodule

@@ -85,9 +85,24 @@ module job_queue #(
     end
   end
 
+`ifndef SYNTHESIS
+  // scan shift, and the capture cycles after it, leave every register arbitrary, so the
+  // check rests from scan_en until the next reset
+  bit shifted = 1'b0;
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      shifted <= 1'b1;
+    end
+  end
+
   // the queue is sized for the worst sequence of wells, so a push into a full queue is a design fault
   always @(posedge clock) begin
-    queue_overflow: assert (!(push && !pop && (count == COUNT_BITS'(DEPTH))));
+    if (!test_enable && !shifted) begin
+      queue_overflow: assert (!(push && !pop && (count == COUNT_BITS'(DEPTH))));
+    end
   end
+`endif
 
 endmodule

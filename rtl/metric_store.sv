@@ -165,15 +165,21 @@ module metric_store #(
 
 `ifndef SYNTHESIS
   // the reset synchronizer starts from an unknown value, so reset_n can read high before
-  // bank_select has ever been reset. the check waits for the first reset
+  // bank_select has ever been reset. the check waits for the first reset. scan shift, and
+  // the capture cycles after it, leave every register arbitrary, so the check also rests
+  // from scan_en until the next reset
   bit reset_seen = 1'b0;
+  bit shifted = 1'b0;
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reset_seen <= 1'b1;
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      shifted <= 1'b1;
     end
   end
 
-  assert property (@(posedge clock) disable iff (!reset_n || !reset_seen) (bank_select & (bank_select - 4'd1)) == 4'd0);
+  assert property (@(posedge clock) disable iff (!reset_n || !reset_seen || test_enable || shifted) (bank_select & (bank_select - 4'd1)) == 4'd0);
 `endif
 
 endmodule

@@ -14,7 +14,9 @@ module reg_port_cfg (
   output logic        hold_write,
   output logic [11:0] hold_address,
   output logic [31:0] hold_write_data,
+  output logic        hold_tag,
   input  logic        acknowledge,
+  input  logic        acknowledge_tag,
   input  logic [31:0] hold_read_data,
   input  logic        hold_error
 );
@@ -28,6 +30,7 @@ module reg_port_cfg (
 
   state_t     state;
   logic       acknowledge_sync;
+  logic       acknowledge_tag_sync;
   logic [2:0] quiet_count;
   logic       armed;
   logic       start;
@@ -45,8 +48,20 @@ module reg_port_cfg (
     .data_out (acknowledge_sync)
   );
 
+  // the tag of the request that the core performed. the core changes the tag only while its
+  // acknowledge is low, so an acknowledge read high beside the tag of the request in flight
+  // answers that request and no other
+  bit_sync #(
+    .RESET_VALUE (1'b0)
+  ) acknowledge_tag_stage (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (acknowledge_tag),
+    .data_out (acknowledge_tag_sync)
+  );
+
   assign start = reg_req & ((state == IDLE) | ((state == WAIT_RELEASE) & ~acknowledge_sync));
-  assign answer_ready = (state == WAIT_ACK) & acknowledge_sync;
+  assign answer_ready = (state == WAIT_ACK) & acknowledge_sync & (acknowledge_tag_sync == hold_tag);
 
   // request fields
   clock_gate hold_gate (
@@ -60,6 +75,15 @@ module reg_port_cfg (
     hold_write <= reg_we;
     hold_address <= reg_addr;
     hold_write_data <= reg_wdata;
+  end
+
+  // turned over with each request, so that each request differs from the one before it
+  always_ff @(posedge hold_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      hold_tag <= 1'b0;
+    end else begin
+      hold_tag <= ~hold_tag;
+    end
   end
 
   // acknowledge qualification

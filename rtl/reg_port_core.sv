@@ -6,7 +6,9 @@ module reg_port_core (
   input  logic        hold_write,
   input  logic [11:0] hold_address,
   input  logic [31:0] hold_write_data,
+  input  logic        hold_tag,
   output logic        acknowledge,
+  output logic        acknowledge_tag,
   output logic [31:0] hold_read_data,
   output logic        hold_error,
   output logic        access_valid,
@@ -26,6 +28,8 @@ module reg_port_core (
 
   state_t state;
   logic   request_sync;
+  logic   tag_sync;
+  logic   access_tag;
   logic   start;
   logic   field_clock;
   logic   answer_clock;
@@ -37,6 +41,18 @@ module reg_port_core (
     .reset_n  (reset_n),
     .data_in  (request),
     .data_out (request_sync)
+  );
+
+  // the request's tag, which the cfg_clk side turns over with each new request. an answer
+  // ends when the request level falls or the tag turns over, so that a request repeated
+  // after a core reset never holds its answer into the next request
+  bit_sync #(
+    .RESET_VALUE (1'b0)
+  ) tag_stage (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (hold_tag),
+    .data_out (tag_sync)
   );
 
   assign start = (state == IDLE) & request_sync;
@@ -60,6 +76,15 @@ module reg_port_core (
       access_write_data <= hold_write_data;
     end
   end
+
+  // the tag of the request performed, sent back beside the acknowledge. it has no reset, so
+  // that a core reset changes only the acknowledge of the pair and the cfg_clk side never
+  // reads a high acknowledge beside a tag that it was not given with
+  always_ff @(posedge field_clock) begin
+    access_tag <= hold_tag;
+  end
+
+  assign acknowledge_tag = access_tag;
 
   // answer holds
   clock_gate answer_gate (
@@ -95,7 +120,7 @@ module reg_port_core (
           end
         end
         ANSWER: begin
-          if (!request_sync) begin
+          if (!request_sync || (tag_sync != access_tag)) begin
             state <= IDLE;
             acknowledge <= 1'b0;
           end

@@ -144,7 +144,20 @@ module slot_sequencer #(
     assign slot_last[slot] = (flow == last);
   end
 
-  assert property (@(posedge clock) disable iff (!reset_n) !(take && slot_busy[turn_slot]));
-  assert property (@(posedge clock) disable iff (!reset_n) !(issue_valid && issue_flow > last_flow[turn_slot] && !take));
+`ifndef SYNTHESIS
+  // scan shift, and the capture cycles after it, leave every register arbitrary, so the
+  // checks rest from scan_en until the next reset
+  bit shifted = 1'b0;
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clock) disable iff (!reset_n || test_enable || shifted) !(take && slot_busy[turn_slot]));
+  assert property (@(posedge clock) disable iff (!reset_n || test_enable || shifted) !(issue_valid && issue_flow > last_flow[turn_slot] && !take));
+`endif
 
 endmodule

@@ -174,8 +174,21 @@ module stream_input (
   assign fill_valid = queue_valid[0];
   assign fill_end = queue_close[0] & flow_select[3];
 
+`ifndef SYNTHESIS
+  // scan shift, and the capture cycles after it, leave every register arbitrary, so the
+  // check rests from scan_en until the next reset
+  bit shifted = 1'b0;
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      shifted <= 1'b1;
+    end
+  end
+
   // queue overrun
-  queue_no_overrun: assert property (@(posedge clock)
+  queue_no_overrun: assert property (@(posedge clock) disable iff (test_enable || shifted)
     ~push | ~shifted_valid[0] | ~shifted_valid[1]);
+`endif
 
 endmodule

@@ -298,26 +298,34 @@ module traceback_engine (
     end
   end
 
-  always @(posedge clock) begin
-    record_overwrite: assert (!(write_request && overwrite));
-  end
-
 `ifndef SYNTHESIS
   // the reset synchronizer starts from an unknown value, so reset_n can read high before
-  // the block has ever been reset. these checks wait for the first reset
+  // the block has ever been reset. these checks wait for the first reset. scan shift, and
+  // the capture cycles after it, leave every register arbitrary, so the checks also rest
+  // from scan_en until the next reset
   bit reset_seen = 1'b0;
+  bit shifted = 1'b0;
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reset_seen <= 1'b1;
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (!test_enable && !shifted) begin
+      record_overwrite: assert (!(write_request && overwrite));
     end
   end
 
   // the first read of a job fetches the record of its own flow, each step the record one flow back
-  no_flow_zero_record: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+  no_flow_zero_record: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen || test_enable || shifted)
     read_request |-> flow > 9'(phase == DATA))
     else $error("traceback reads the record of flow 0");
 
-  held_call_not_last: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+  held_call_not_last: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen || test_enable || shifted)
     !call_ready && !call_valid |-> !call_last)
     else $error("the last call of a well stands in the call register while the hold is full");
 `endif

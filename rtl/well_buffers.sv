@@ -330,31 +330,37 @@ module well_buffers (
 
 `ifndef SYNTHESIS
   // assertions wait for the first reset. the reset synchronizer starts from an unknown
-  // value, so reset_n can read high before the block has ever been reset
+  // value, so reset_n can read high before the block has ever been reset. scan shift, and
+  // the capture cycles after it, leave every register arbitrary, so the assertions also
+  // rest from scan_en until the next reset
   bit reset_seen = 1'b0;
+  bit shifted = 1'b0;
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       reset_seen <= 1'b1;
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      shifted <= 1'b1;
     end
   end
 
   // port ownership
   for (genvar buffer = 0; buffer < 4; buffer++) begin : ownership
-    fill_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+    fill_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen || test_enable || shifted)
       ~well_buffer[buffer].fill_here | ((state[buffer] == FREE) | (state[buffer] == FILLING)));
-    signal_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+    signal_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen || test_enable || shifted)
       ~well_buffer[buffer].signal_here | (state[buffer] == DECODING) | (take & (decode_pointer == buffer)));
-    call_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+    call_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen || test_enable || shifted)
       ~(|well_buffer[buffer].call_here) | (state[buffer] == DECODING));
-    drain_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+    drain_owner: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen || test_enable || shifted)
       ~well_buffer[buffer].drain_here | ((state[buffer] == COMPLETE) | (state[buffer] == DRAINING)));
   end
 
-  take_offered: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+  take_offered: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen || test_enable || shifted)
     ~take | (next_ready & (next_buffer == decode_pointer)));
-  drain_offered: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+  drain_offered: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen || test_enable || shifted)
     ~drain_read | drain_ready);
-  calls_apart: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+  calls_apart: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen || test_enable || shifted)
     ~(write_go[0] & write_go[1]) | (write_buffer[0] != write_buffer[1]));
 `endif
 

@@ -39,10 +39,12 @@ module reg_master (
   int errors = 0;
 
   // a request raised from the sixth cycle after the last reg_ack must be acknowledged in its 8th
-  // cycle. the 9th and 10th are for a synchronizer that resolves late, which simulation never models
+  // cycle while core_clk runs at a nominal period, 8.47 ns or the 7.5 ns of release 2.0. the 9th
+  // and 10th are for a synchronizer that resolves late, which simulation never models
   localparam int SETTLED_GAP = 6;
   localparam int SETTLED_LATENCY = 8;
   localparam real CORE_PERIOD = 8.47;
+  localparam real GRADE_PERIOD = 7.5;
   real core_period = CORE_PERIOD;
   int ack_cycle = -1000;
   int settled_accesses = 0;
@@ -148,7 +150,9 @@ module reg_master (
     bounded = !immediate && core_reset_n && reset_n && cfg_cycle - cfg_release_cycle > 24 && $realtime - core_release_time > 200.0;
     latency = 0;
     gap = cfg_cycle - ack_cycle;
-    settled = bounded && gap >= SETTLED_GAP && core_period > 0.99 * CORE_PERIOD && core_period < 1.01 * CORE_PERIOD;
+    settled = bounded && gap >= SETTLED_GAP
+              && ((core_period > 0.99 * CORE_PERIOD && core_period < 1.01 * CORE_PERIOD)
+                  || (core_period > 0.99 * GRADE_PERIOD && core_period < 1.01 * GRADE_PERIOD));
 
     forever begin
       @(posedge clock or negedge reset_n);
