@@ -164,7 +164,9 @@ must keep its share of the supply drop to what remains.
 Clocks and resets
 -----------------
 
-``core_clk`` (8.47 ns) and ``cfg_clk`` (20 ns) are asynchronous. Their trees start at
+``core_clk`` (7.5 ns from release 2.0, 8.47 ns up to release 1.2) and ``cfg_clk`` (20 ns)
+are asynchronous. The register port needs the ``cfg_clk`` period to be longer than 1.5
+and shorter than 10 ``core_clk`` periods (the interface specification, Ports). Their trees start at
 the clock pins. The table gives the insertion delay from the pin to the block's
 flip-flops, with no driver at the pin and without derating, which is the latency that
 the timing models carry. The spread is the skew between the earliest and the latest

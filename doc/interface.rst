@@ -12,7 +12,7 @@ Ports
 ======================  ===  =====  =========  ====  ===========================================
 Port                    Dir  Width  Clock      Edge  Function
 ======================  ===  =====  =========  ====  ===========================================
-``core_clk``            in   1                 S     decoder clock, 118 MHz (8.47 ns)
+``core_clk``            in   1                 S     decoder clock, 133 MHz (7.5 ns); 118 MHz (8.47 ns) up to release 1.2
 ``core_rst_n``          in   1      async      S     decoder and stream reset, active low
 ``cfg_clk``             in   1                 S     register-port clock, 50 MHz (20 ns)
 ``cfg_rst_n``           in   1      async      S     register-port reset, active low
@@ -38,6 +38,13 @@ Port                    Dir  Width  Clock      Edge  Function
 ======================  ===  =====  =========  ====  ===========================================
 
 In functional use ``test_mode`` and ``scan_en`` are 0.
+
+``core_clk`` and ``cfg_clk`` are asynchronous. The register port needs the ``cfg_clk``
+period to be longer than 1.5 and shorter than 10 ``core_clk`` periods, which the nominal
+clocks meet at 2.67 (2.36 at 8.47 ns). Below that range an access that a core reset
+repeats can take the fields of the next request, and above it a core reset can leave the
+port waiting for an acknowledge that it never takes. Both bounds allow for synchronizers
+that resolve late. ``cfg_clk`` may stop while no request is in flight.
 
 Well-signal stream
 ------------------
@@ -77,7 +84,8 @@ full, so ``m_axis_tvalid`` stays high until those four beats have been transferr
 The calls of a well are those of the decoding model in the specification, computed with
 the configuration in force when the well's first flow was decoded. Latency from a well's
 last input beat to its first output beat depends on the other wells in the block; with an
-empty block and an always-ready sink it is below ``16 * N + 1,500`` cycles.
+empty block and an always-ready sink it is below ``2T * N + 1,500`` cycles, where
+``T = 32 / ACS_LANES``.
 
 Throughput
 ~~~~~~~~~~
@@ -98,7 +106,8 @@ one ``cfg_clk`` cycle per request, and ``reg_rdata`` and ``reg_err`` are valid i
 cycle. If ``reg_req`` is still high in the cycle after ``reg_ack``, that is a new request.
 ``reg_rdata`` is zero for a write and for a refused access.
 
-With both clocks running at their nominal periods and neither reset asserted, a request
+With both clocks running at their nominal periods (``core_clk`` at 7.5 or 8.47 ns,
+``cfg_clk`` at 20 ns) and neither reset asserted, a request
 is acknowledged between 8 and 14 ``cfg_clk`` cycles after the first cycle in which
 ``reg_req`` is high, the request itself included. The port is ready for a new request from
 the sixth cycle after ``reg_ack``. A request raised then or later is acknowledged in its
@@ -112,7 +121,9 @@ ends the first cycle of the request in which the port is ready, or from the thir
 the request synchronizer resolves late. A read of an address below 0x400 takes the
 register's value at its sampling edge, the edge that ends the third of the seven cycles.
 That is the fifth ``core_clk`` edge after the ``cfg_clk`` edge above, or the sixth when the
-synchronizer resolves late.
+synchronizer resolves late. A write to an address below 0x400 takes effect at its sampling
+edge. After a write that clears ENABLE the last beat can be transferred at the next edge,
+and after a write that sets it the first beat at the second edge after it.
 
 Register map
 ~~~~~~~~~~~~
@@ -126,7 +137,8 @@ Address      Name                Access  Contents
 ===========  ==================  ======  ===========================================================
 0x000        CONTROL             RW      bit 0 ENABLE: 1 accepts wells on ``s_axis``
 0x001        STATUS              RO/W1C  bit 0 IDLE, bit 1 OVERFLOW (write 1 to clear),
-                                         bit 2 PARTIAL (a buffer holds part of a well)
+                                         bit 2 PARTIAL (a buffer holds part of a well; beats
+                                         held while every buffer is taken do not set it)
 0x002        INFO                RO      bits 3:0 ``ACS_LANES``, bits 7:4 REVISION (1 from release 1.2)
 0x003        WELL_COUNT          RO      from release 1.2: bits 15:0 COMPLETED, bits 31:16 TRUNCATED
 0x010-0x01F  PENALTY[0..15]      RW*     bits 11:0 penalty ``i``
@@ -182,8 +194,8 @@ Case                                                    Outcome
 OVERFLOW set by a well and cleared by a write in the    the bit is 1 (the set wins)
 same cycle
 a beat accepted in the cycle in which ENABLE clears     the beat is kept
-a table, penalty, flow-order or Phred access while a    refused, ``reg_err``
-well is in the block
+a table, penalty, flow-order or Phred access while      refused, ``reg_err``
+STATUS.IDLE is 0
 two wells waiting when a slot becomes free              the older well is taken
 both slots free and one well waiting                    the slot whose turn comes first takes it
 a call write and a signal read on one buffer            the read first, the call one cycle later
@@ -217,7 +229,9 @@ A register request made while the core is in reset, or cut by a core reset, is
 acknowledged only after the core has left reset and performed it. Such a request can be
 performed twice, once before the reset and once after it. ``reg_ack`` is never given for a
 request while the core is in reset. A request is never performed again by a core reset
-that begins after the first ``cfg_clk`` edge that follows its ``reg_ack``.
+that begins after the first ``cfg_clk`` edge that follows its ``reg_ack``. A ``reg_ack``
+that is high when a core reset begins ends its cycle. The reset may undo the access or
+perform it again, and the next request is performed and answered on its own.
 
 ``cfg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~
