@@ -163,7 +163,11 @@ Access rules
 
 STATUS.IDLE is 1 when no buffer is waiting, decoding, complete or draining, no traceback
 job is queued or running, and the output path holds no beat. A partly filled buffer does
-not count against it.
+not count against it. Counted in ``core_clk`` edges from the edge of a transfer to the
+sampling edge of a read, IDLE reads 0 at most 10 edges after a well's last beat, and
+reads 1 at most 4 edges after the last call beat when nothing else is in the block.
+PARTIAL reads 1 at most 6 edges after a well's first beat when a buffer is free to take
+it.
 
 Enable
 ~~~~~~
