@@ -41,8 +41,9 @@ any time without stopping traffic (the interface specification, Register map and
 counts). Nothing changes at the ports, the pins, the outline or the placement of release
 1.1's cells: the change is an engineering change on release 1.1's routed database, which
 is neither placed nor routed again. The ECO can only run on release 1.1's routed
-database, so its patches, its script and its sign-off configuration live at commit
-b0b810c and not on later commits. Release 1.2, and release 1.1 under it, are rebuilt from
+database. Its patches and scripts stay in ``eco/well_count/`` with the cone extraction
+``scripts/eco_cones.py``, outside the build and CI, and they run at commit b0b810c, where
+the make targets and the sign-off configuration of the change are. Release 1.2, and release 1.1 under it, are rebuilt from
 a checkout of b0b810c with ``make signoff``. From release 2.0 on, the change is part of
 the RTL and the testbench.
 

@@ -217,3 +217,4 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `signoff/` | the sign-off configuration, the stand-in configuration of the function checks, the locked limits and the open items |
 | `doc/` | the specification, the interface, the integration notes, the design review and the release notes |
 | `runs/` | the run table and a record of each run |
+| `eco/` | release 1.2's engineering change (patches and scripts, with `scripts/eco_cones.py`), kept outside the build and CI; it runs at commit b0b810c |
