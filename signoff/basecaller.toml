@@ -79,7 +79,7 @@ reason = "request and acknowledge levels of the four-phase register handshake, e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_port_cfg.hold_tag", "reg_port_core.access_tag"]
+from = ["reg_port_cfg.hold_tag", "reg_port_core.acknowledge_tag"]
 to = ["reg_port_core.tag_stage.first_stage", "reg_port_cfg.acknowledge_tag_stage.first_stage"]
 reason = "request tag and the tag returned with the acknowledge, each through a bit_sync; the returned tag changes only while the acknowledge is low"
 
@@ -100,7 +100,7 @@ reason = "the register-port reset pin, released through reset_sync on cfg_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["reg_port_cfg.hold_address", "reg_port_cfg.hold_write", "reg_port_cfg.hold_write_data", "reg_port_cfg.hold_tag"]
-to = ["reg_port_core.access_address", "reg_port_core.access_write", "reg_port_core.access_write_data", "reg_port_core.access_tag"]
+to = ["reg_port_core.access_address", "reg_port_core.access_write", "reg_port_core.access_write_data", "reg_port_core.acknowledge_tag"]
 reason = "request fields held stable while the request level travels; the core registers them when its synchronized request first rises"
 
 [[crossing]]
