@@ -1,19 +1,19 @@
 name,figure,value
 basecaller,bench_decisions_per_kcycle,125.1
 basecaller,bench_mixed_decisions_per_kcycle,107.12
-basecaller,cell_area_um2,823030
+basecaller,cell_area_um2,818467
 basecaller,core_area_um2,2.53379e+06
 basecaller,die_area_um2,2.65431e+06
-basecaller,excepted_endpoints,336
-basecaller,exceptions,18
-basecaller,hold_slack_ns,0.043101
-basecaller,max_delays_ns,27.5
+basecaller,excepted_endpoints,349
+basecaller,exceptions,19
+basecaller,hold_slack_ns,0.059339
+basecaller,max_delays_ns,31.25
 basecaller,period_ns,7.5
-basecaller,power_mw,29.099
-basecaller,setup_slack_ns,0.385145
-basecaller,synth_cells,48304
-basecaller,timed_endpoints,34139
-basecaller,wire_length_um,2.78915e+06
+basecaller,power_mw,29.0672
+basecaller,setup_slack_ns,0.337179
+basecaller,synth_cells,48517
+basecaller,timed_endpoints,34163
+basecaller,wire_length_um,2.75022e+06
 basecaller_well_count,bench_decisions_per_kcycle,125.1
 basecaller_well_count,bench_mixed_decisions_per_kcycle,107.12
 basecaller_well_count,cell_area_um2,797946
