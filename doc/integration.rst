@@ -10,12 +10,12 @@ ports, pins, outline, supply pins and register map. What changes at the ports is
 budgets at 7.5 ns (Timing at the ports) and nothing else: the pins are placed from
 release 1.2's pin table, which the floorplan check holds the database to. Inside, the
 ACS lanes have a fourth stage (Pipeline stages), the memories are clocked early by a lead
-of their own, and the figures of run final-7 (recorded, from a clean checkout with an
-empty build folder) are these: setup +0.385 ns and hold +0.043 ns at the block's worst
-paths, 29.10 mW in the workload run at the typical corner with 7.20 mW in the clock
-network, and a mean ``core_clk`` arrival of 2.921 ns at the slow corner. Run route-b, of
-the same RTL, constraints and flow, gave the same figures. The figures below that name final-5 or final-6
-are release 1.2's.
+of their own, and the figures of run final-8 (recorded, on a database built from an
+empty build folder) are these: setup +0.337 ns and hold +0.059 ns at the block's worst
+paths, 29.07 mW in the workload run at the typical corner with 7.18 mW in the clock
+network, and a mean ``core_clk`` arrival of 2.880 ns at the slow corner. The registers on
+port paths lie within 157 ps of that mean on ``core_clk`` and 88 ps on ``cfg_clk``. The
+figures below that name final-5 or final-6 are release 1.2's.
 
 The signed-off database of release 1.2 is that of run final-6 in the flow variant
 ``well_count``: release 1.1's routed database with the engineering change of release 1.2
@@ -287,7 +287,7 @@ Pipeline stages
 The specification limits the worst-path delay of the longest stage from well-signal read
 to metric write to 1.4 times that of the shortest, and keeps each stage inside a window
 (4.7 to 6.55 ns at 7.5 ns, 5.3 to 7.4 ns at 8.47 ns). The table below is the table of
-release 2.0's run final-7 (route-b's was the same). It was printed by
+release 2.0's run final-8. It was printed by
 ``scripts/stage_table.py`` in ``make signoff`` on the final database with its own SPEF
 (``6_final.spef``), at the slow corner with ``constraints/func.sdc``, the wires at 1.12
 times their nominal capacitance and propagated clocks. A stage's delay is the data
@@ -299,23 +299,23 @@ the SRAM read is not counted. The end registers of each stage are listed in
 =====  ==========  ==================================================================================  ==================================================================================
 Stage  Delay (ns)  Startpoint                                                                          Endpoint
 =====  ==========  ==================================================================================  ==================================================================================
-E1     5.878       decoder_core.lane_pair[3].emission_unit.buffer_select[1]$_DFF_PN0__clone1           decoder_core.lane_pair[3].emission_unit.late_clip$_DFF_PN0_
-E2     5.629       decoder_core.lane_pair[2].emission_unit.late_below$_DFF_PN0_                        decoder_core.lane_pair[2].emission_unit.square[16]$_DFF_PN0_
-E3     5.974       decoder_core.lane_pair[0].emission_unit.late_weight[2]$_DFF_PN0_                    decoder_core.lane_pair[0].emission_unit.normalized_emission[15]$_DFF_PN0_
-A0     6.088       decoder_core.store.read_copy[0].bank_bit$_DFF_PN0__clone1                           decoder_core.lane_pair[1].acs_unit.decision_copy[0].upper_bits[0]$_DFF_PN0__clone1
-A1     5.356       decoder_core.lane_pair[0].acs_unit.decision_copy[0].upper_bits[2]$_DFF_PN0__clone1  decoder_core.lane_pair[0].acs_unit.quad_best[19]$_DFF_PN0_
-A2     5.984       decoder_core.lane_pair[2].acs_unit.quad_best[1]$_DFF_PN0_                           decoder_core.lane_pair[2].acs_unit.best_margin[2]$_DFF_PN0_
-A3     6.010       decoder_core.lane_pair[2].emission_unit.normalized_emission[1]$_DFF_PN0_            decoder_core.store.metrics[292]$_DFF_PN0_
+E1     5.612       well_buffers.well_buffer[3].sram.read_data[1]$_DFF_PN0_                             decoder_core.lane_pair[3].emission_unit.late_clip$_DFF_PN0_
+E2     6.173       decoder_core.minimum_select[0].slot_bit$_DFF_PN0_                                   decoder_core.lane_pair[0].emission_unit.late_offset[15]$_DFF_PN0_
+E3     6.112       decoder_core.lane_pair[2].emission_unit.late_weight[7]$_DFF_PN0__clone1             decoder_core.lane_pair[2].emission_unit.normalized_emission[15]$_DFF_PN0_
+A0     6.187       decoder_core.store.read_copy[24].bank_bit$_DFF_PN0__clone1                          decoder_core.lane_pair[0].acs_unit.decision_copy[1].upper_bits[3]$_DFF_PN0__clone1
+A1     5.392       decoder_core.lane_pair[2].acs_unit.decision_copy[0].upper_bits[3]$_DFF_PN0__clone1  decoder_core.lane_pair[2].acs_unit.quad_second[26]$_DFF_PN0_
+A2     6.067       decoder_core.lane_pair[3].acs_unit.quad_best[1]$_DFF_PN0_                           decoder_core.lane_pair[3].acs_unit.best_margin[2]$_DFF_PN0_
+A3     6.227       decoder_core.lane_pair[2].emission_unit.normalized_emission[1]$_DFF_PN0_            decoder_core.store.metrics[1313]$_DFF_PN0_
 =====  ==========  ==================================================================================  ==================================================================================
 
-The longest stage is A0 at 6.088 ns and the shortest A1 at 5.356 ns, a ratio of 1.137,
-and every stage lies inside the window, A0 with 0.46 ns to spare. The flow repairs A0's
+The longest stage is A3 at 6.227 ns and the shortest A1 at 5.392 ns, a ratio of 1.155,
+and every stage lies inside the window, A3 with 0.32 ns to spare. The flow repairs A0's
 end registers to 0.3 ns of setup slack and A3's to 0.2 ns. Run route-a0, without A0's
 margin, had routed it at 6.650 ns (``runs/speed_2_0.rst``).
 
 Each stage's own budget, the delay that its least-slack path could take and still meet
-setup (the specification, Stage budget), was 6.568 ns for E1, 6.683 for E2, 6.738 for
-E3, 6.593 for A0, 6.671 for A1, 6.780 for A2 and 6.725 for A3 in final-7, so every stage
+setup (the specification, Stage budget), was 6.587 ns for E1, 6.758 for E2, 6.767 for
+E3, 6.634 for A0, 6.677 for A1, 6.818 for A2 and 6.658 for A3 in final-8, so every stage
 lies under its budget and every budget above the window's edge.
 
 Release 1.2's table (run final-5, at 8.47 ns, three ACS stages) had A1 at 7.209 ns,
@@ -325,7 +325,7 @@ Cloned registers
 ----------------
 
 Registers that drove more than 24 loads at placement are cloned by location in the
-placement stage, and in release 2.0 their record is that of run final-7.
+placement stage, and in release 2.0 their record is that of run final-8.
 ``flow/clone.tcl`` wrote it as ``clone_record.csv``. Loads are counted through buffers and
 inverters. Slack is setup slack at the slow corner with ``constraints/func.sdc``,
 parasitics estimated from placement and ideal clocks, with the stage margins of the flow
@@ -338,29 +338,29 @@ input. ``scripts/fanout_report.tcl`` then read the record against the final data
 
 Both files are kept in ``runs/`` as ``runs/clone_record_2_0.csv`` and
 ``runs/clone_state_2_0.csv``, generated files copied unchanged from the reports of run
-route-b and equal byte for byte to those of run final-7, one row per cloned register
+final-8, one row per cloned register
 under the header line that the generator writes. Release 1.2's are
 ``runs/clone_record.csv`` and ``runs/clone_state.csv`` (run final-3). The table below
-sums release 2.0's by register group (``lane_pair[*].`` left out of the lane names). 139
+sums release 2.0's by register group (``lane_pair[*].`` left out of the lane names). 138
 registers were cloned, every copy is present in the final netlist, and no register of the
-6,513 drives more than 24 loads. The pair decisions of stage A0 are registered twice in
+6,518 drives more than 24 loads. The pair decisions of stage A0 are registered twice in
 the RTL and each copy was cloned again, since each drove 35 or 36 loads (review F5).
 
 ========================================================  =====  ======  =============  ============  ================================  ================================  ===============================
 Register group                                            Count  Clones  Fanout before  Fanout after  Worst Q slack before, after (ns)  Worst D slack before, after (ns)  Largest fanout in final netlist
 ========================================================  =====  ======  =============  ============  ================================  ================================  ===============================
-``decoder_core.acs_unit.decision_copy[*].upper_bits[*]``  32     32      36             19            1.478, 1.639                      0.373, -0.186                     19
-``decoder_core.store.read_copy[*].bank_bit``              32     64      65             23            0.309, -0.186                     4.467, 4.277                      23
-``decoder_core.store.read_copy[*].slot_bit``              32     32      33             17            0.436, 0.236                      4.236, 4.748                      17
-``decoder_core.emission_unit.late_weight[*]``             22     22      37             19            0.722, 0.451                      6.518, 6.206                      19
-``decoder_core.emission_unit.buffer_select[*]``           8      12      65             23            0.752, 1.044                      6.459, 6.075                      23
-``traceback.engine[*].unit.margin_select[*]``             3      5       57             20            1.025, -0.005                     2.281, 1.928                      20
-``decoder_core.tables.select_copy[*].half_bit``           2      2       33             17            3.866, 4.237                      5.851, 5.346                      17
-``decoder_core.tables.select_copy[*].select_bit``         2      4       65             23            3.722, 3.878                      6.132, 5.223                      23
-``decoder_core.read_copy[*].bank_bit``                    2      4       49             17            4.467, 4.277                      5.822, 4.032                      17
-``decoder_core.read_copy[*].slot_bit``                    2      2       34             18            4.236, 4.748                      6.285, 4.732                      18
-``call_output.read_buffer[*]``                            1      1       37             19            3.340, 3.444                      6.557, 6.376                      19
-``decoder_core.control[*].held_slot``                     1      1       29             15            3.988, 4.331                      6.555, 5.242                      15
+``decoder_core.store.read_copy[*].bank_bit``              32     64      65             23            0.071, 0.081                      4.468, 3.840                      23
+``decoder_core.acs_unit.decision_copy[*].upper_bits[*]``  32     32      36             19            1.494, 1.616                      0.113, 0.034                      19
+``decoder_core.store.read_copy[*].slot_bit``              32     32      33             17            0.394, 0.261                      4.640, 4.348                      17
+``decoder_core.emission_unit.late_weight[*]``             20     20      40             21            0.542, 0.406                      6.459, 6.189                      21
+``decoder_core.emission_unit.buffer_select[*]``           8      12      65             23            1.415, 1.273                      6.389, 5.868                      23
+``traceback.engine[*].unit.margin_select[*]``             4      6       58             20            0.701, 0.235                      2.273, 2.130                      20
+``decoder_core.read_copy[*].bank_bit``                    2      4       49             17            4.468, 3.840                      6.255, 5.091                      17
+``decoder_core.tables.select_copy[*].select_bit``         2      4       65             23            3.449, 3.643                      6.174, 5.151                      23
+``decoder_core.read_copy[*].slot_bit``                    2      2       34             18            4.640, 4.348                      6.385, 5.394                      18
+``decoder_core.tables.select_copy[*].half_bit``           2      2       33             17            3.670, 3.714                      4.881, 4.747                      17
+``call_output.read_buffer[*]``                            1      1       37             19            3.552, 3.574                      6.542, 6.373                      19
+``decoder_core.control[*].held_slot``                     1      1       29             15            4.374, 4.010                      6.555, 5.051                      15
 ========================================================  =====  ======  =============  ============  ================================  ================================  ===============================
 
 Test
@@ -375,20 +375,20 @@ bypassed, so the resets act from their pins. Chain ``i`` runs from ``scan_in[i]`
 =====  ==========  ===========  ============================  =============================
 Chain  Clock       Flip-flops   ``scan_in`` position (um)     ``scan_out`` position (um)
 =====  ==========  ===========  ============================  =============================
-0      core_clk    870          287.04                        364.80
-1      core_clk    871          404.16                        595.20
-2      core_clk    870          604.80                        839.04
-3      core_clk    871          852.48                        1007.04
-4      core_clk    870          1131.84                       1482.24
-5      core_clk    871          1493.76                       1733.76
-6      core_clk    871          1742.40                       1864.32
-7      cfg_clk     94           325.44                        733.44
+0      core_clk    917          287.04                        364.80
+1      core_clk    917          404.16                        595.20
+2      core_clk    917          604.80                        839.04
+3      core_clk    918          852.48                        1007.04
+4      core_clk    917          1131.84                       1482.24
+5      core_clk    917          1493.76                       1733.76
+6      core_clk    918          1742.40                       1864.32
+7      cfg_clk     97           325.44                        733.44
 =====  ==========  ===========  ============================  =============================
 
-The 6,188 scan flip-flops and the chain lengths were counted by the floorplan check in
-``make signoff`` on the final database of run final-3, which also found no flip-flop
+The 6,518 scan flip-flops and the chain lengths were counted by the floorplan check in
+``make signoff`` on the final database of run final-8, which also found no flip-flop
 without scan. ``scripts/scan_sim`` shifted every chain through in the same run
-(``scan_sim: PASS, 8 chains shifted 999 cycles``). No chain mixes clocks. No chain ends
+(``scan_sim: PASS, 8 chains shifted 1046 cycles``). No chain mixes clocks. No chain ends
 on a synchronizer's first stage, which sign-off's crossings check of final-1 would have
 reported as a second fanout of that stage.
 
@@ -399,9 +399,8 @@ Views
 ``build/flow/views``, and then checks them. The views of release 1.2 are written from the
 changed database into ``build/flow/views_well_count`` by ``make eco-checks`` of commit
 b0b810c, which ``make signoff`` runs there. Their check passed in run final-6 with a
-worst difference of 2.58 ps against the changed block. The views of runs route-b and
-final-7 (release 2.0, not released) passed their check with a worst difference of 0.81
-ps. ``flow/views.mk`` holds the rules, and in runs final-3 and final-5 ``make signoff``
+worst difference of 2.58 ps against the changed block. The views of run final-8 (release
+2.0) passed their check with a worst difference of 0.65 ps. ``flow/views.mk`` holds the rules, and in runs final-3 and final-5 ``make signoff``
 ran them as ``make views-check views-selftest``. Release 1.1 changes no view's name, form
 or pin. Its timing models carry the latency of the new clock tree (Clocks and resets),
 and final-5's check passed with a worst difference of 2.6 ps against the routed block.

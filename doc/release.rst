@@ -5,30 +5,28 @@ Release 2.0 is to close release 1.2's function, register map, modes, outline and
 ``core_clk`` 7.5 ns (133 MHz), with a fourth stage in the ACS lanes (the specification,
 Speed grade of release 2.0). It is not released, and release 1.2 stands.
 
-``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit c834183 (run final-7) ran in a
-clean checkout whose build folder started empty. Every layout and timing check of
-sign-off passed, and so did the project's own scripts; its figures are in
-``runs/signoff.csv`` (``runs/speed_2_0.rst``). The locked testbench's ``registers`` run
-fails at 7.5 ns, because the locked register-port model counts settled accesses only at
-8.47 ns, so bench, coverage, mutants and gate-level runs stand open in
-``signoff/pending``, and no release run can pass until that model follows the period.
-``signoff run signoff/basecaller.toml --release`` at commit 392f12d, on a database
-rebuilt from an empty build folder and equal to final-7's (run release-4), failed
-bench, coverage, mutants and gatesim on that run alone and passed the other 26 checks.
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit d8b0cd0 (run final-8), in a
+clean checkout on the database that the same target built at commit 1a06240 from an empty
+build folder, ended in SIGNOFF PASS with every check and every own script passing. Its
+figures are in ``runs/signoff.csv`` (``runs/regport_2_0.rst``). ``signoff run
+signoff/basecaller.toml --release`` on that database at commit 91d0d05 (run release-5)
+passed 29 checks and failed ``mutants``: at a release only the locked testbench counts,
+and it caught 25 of 30 drawn mutants against a bar of 26. Release 2.0 is therefore not
+released.
 
 =====================================  ==================================================
-Figure (run final-7)                   Value
+Figure (run final-8)                   Value
 =====================================  ==================================================
 Clock                                  ``core_clk`` 7.5 ns (133 MHz), ``cfg_clk`` 20 ns
-Setup slack, ``func``                  +0.385 ns slow, +1.444 typical, +1.768 fast
-Hold slack, ``func``                   +0.043 ns fast, +0.095 typical, +0.197 slow
+Setup slack, ``func``                  +0.337 ns slow, +1.437 typical, +1.771 fast
+Hold slack, ``func``                   +0.059 ns fast, +0.103 typical, +0.171 slow
 Throughput                             125.1 decisions per 1000 cycles
 Outline and pins                       2060.80 x 1288.00 um, pins of release 1.2
-Cells                                  48,304 after synthesis, 50,777 placed
-Static drop                            0.082% on the larger rail (3% allowed)
-Power, workload at typical             29.10 mW, 7.20 mW of it in the clock network
+Cells                                  48,517 after synthesis, 50,356 placed
+Static drop                            0.091% on the larger rail (3% allowed)
+Power, workload at typical             29.07 mW, 7.18 mW of it in the clock network
 DRC, LVS, antennas                     clean
-Hand-off views                         checked, worst difference 0.81 ps
+Hand-off views                         checked, worst difference 0.65 ps
 =====================================  ==================================================
 
 Release 1.2

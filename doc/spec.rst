@@ -454,7 +454,7 @@ meet setup, which is the period less the share measured beside that path.
 ``scripts/stage_table.py`` prints each stage's budget under the table. The window's edge
 of 6.55 ns is the design target of every stage; a stage whose measured budget falls under
 it is held to its budget, which sign-off's setup check holds every path to. In run
-final-7 the budgets were 6.568 ns (E1) to 6.780 ns (A2), all above the window's edge.
+final-8 the budgets were 6.587 ns (E1) to 6.818 ns (A2), all above the window's edge.
 
 Release 1.2's stages, as final-6 routed them at 8.47 ns, were E1 5.80, E2 5.85, E3 6.23,
 A1 7.21, A2 6.82 and A3 6.35 ns. Placed at 7.5 ns with the flow's repair (run

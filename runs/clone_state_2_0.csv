@@ -11,10 +11,9 @@ decoder_core.lane_pair[0].acs_unit.decision_copy[1].upper_bits[2]$_DFF_PN0_,1,2,
 decoder_core.lane_pair[0].acs_unit.decision_copy[1].upper_bits[3]$_DFF_PN0_,1,2,18
 decoder_core.lane_pair[0].emission_unit.buffer_select[0]$_DFF_PN0_,2,3,23
 decoder_core.lane_pair[0].emission_unit.buffer_select[1]$_DFF_PN0_,1,2,17
-decoder_core.lane_pair[0].emission_unit.late_weight[1]$_DFF_PN0_,1,2,14
-decoder_core.lane_pair[0].emission_unit.late_weight[2]$_DFF_PN0_,1,2,17
+decoder_core.lane_pair[0].emission_unit.late_weight[2]$_DFF_PN0_,1,2,18
 decoder_core.lane_pair[0].emission_unit.late_weight[3]$_DFF_PN0_,1,2,15
-decoder_core.lane_pair[0].emission_unit.late_weight[4]$_DFF_PN0_,1,2,18
+decoder_core.lane_pair[0].emission_unit.late_weight[4]$_DFF_PN0_,1,2,21
 decoder_core.lane_pair[0].emission_unit.late_weight[7]$_DFF_PN0_,1,2,19
 decoder_core.lane_pair[1].acs_unit.decision_copy[0].upper_bits[0]$_DFF_PN0_,1,2,19
 decoder_core.lane_pair[1].acs_unit.decision_copy[0].upper_bits[1]$_DFF_PN0_,1,2,19
@@ -26,11 +25,10 @@ decoder_core.lane_pair[1].acs_unit.decision_copy[1].upper_bits[2]$_DFF_PN0_,1,2,
 decoder_core.lane_pair[1].acs_unit.decision_copy[1].upper_bits[3]$_DFF_PN0_,1,2,18
 decoder_core.lane_pair[1].emission_unit.buffer_select[0]$_DFF_PN0_,2,3,23
 decoder_core.lane_pair[1].emission_unit.buffer_select[1]$_DFF_PN0_,1,2,17
-decoder_core.lane_pair[1].emission_unit.late_weight[1]$_DFF_PN0_,1,2,15
-decoder_core.lane_pair[1].emission_unit.late_weight[2]$_DFF_PN0_,1,2,17
-decoder_core.lane_pair[1].emission_unit.late_weight[3]$_DFF_PN0_,1,2,15
-decoder_core.lane_pair[1].emission_unit.late_weight[4]$_DFF_PN0_,1,2,18
-decoder_core.lane_pair[1].emission_unit.late_weight[6]$_DFF_PN0_,1,2,13
+decoder_core.lane_pair[1].emission_unit.late_weight[1]$_DFF_PN0_,1,2,14
+decoder_core.lane_pair[1].emission_unit.late_weight[2]$_DFF_PN0_,1,2,15
+decoder_core.lane_pair[1].emission_unit.late_weight[3]$_DFF_PN0_,1,2,14
+decoder_core.lane_pair[1].emission_unit.late_weight[4]$_DFF_PN0_,1,2,17
 decoder_core.lane_pair[1].emission_unit.late_weight[7]$_DFF_PN0_,1,2,19
 decoder_core.lane_pair[2].acs_unit.decision_copy[0].upper_bits[0]$_DFF_PN0_,1,2,19
 decoder_core.lane_pair[2].acs_unit.decision_copy[0].upper_bits[1]$_DFF_PN0_,1,2,19
@@ -42,9 +40,9 @@ decoder_core.lane_pair[2].acs_unit.decision_copy[1].upper_bits[2]$_DFF_PN0_,1,2,
 decoder_core.lane_pair[2].acs_unit.decision_copy[1].upper_bits[3]$_DFF_PN0_,1,2,18
 decoder_core.lane_pair[2].emission_unit.buffer_select[0]$_DFF_PN0_,2,3,23
 decoder_core.lane_pair[2].emission_unit.buffer_select[1]$_DFF_PN0_,1,2,17
-decoder_core.lane_pair[2].emission_unit.late_weight[1]$_DFF_PN0_,1,2,17
+decoder_core.lane_pair[2].emission_unit.late_weight[1]$_DFF_PN0_,1,2,16
 decoder_core.lane_pair[2].emission_unit.late_weight[2]$_DFF_PN0_,1,2,19
-decoder_core.lane_pair[2].emission_unit.late_weight[3]$_DFF_PN0_,1,2,15
+decoder_core.lane_pair[2].emission_unit.late_weight[3]$_DFF_PN0_,1,2,14
 decoder_core.lane_pair[2].emission_unit.late_weight[4]$_DFF_PN0_,1,2,19
 decoder_core.lane_pair[2].emission_unit.late_weight[6]$_DFF_PN0_,1,2,13
 decoder_core.lane_pair[2].emission_unit.late_weight[7]$_DFF_PN0_,1,2,19
@@ -58,9 +56,9 @@ decoder_core.lane_pair[3].acs_unit.decision_copy[1].upper_bits[2]$_DFF_PN0_,1,2,
 decoder_core.lane_pair[3].acs_unit.decision_copy[1].upper_bits[3]$_DFF_PN0_,1,2,18
 decoder_core.lane_pair[3].emission_unit.buffer_select[0]$_DFF_PN0_,2,3,23
 decoder_core.lane_pair[3].emission_unit.buffer_select[1]$_DFF_PN0_,1,2,17
-decoder_core.lane_pair[3].emission_unit.late_weight[1]$_DFF_PN0_,1,2,13
-decoder_core.lane_pair[3].emission_unit.late_weight[2]$_DFF_PN0_,1,2,13
-decoder_core.lane_pair[3].emission_unit.late_weight[3]$_DFF_PN0_,1,2,15
+decoder_core.lane_pair[3].emission_unit.late_weight[1]$_DFF_PN0_,1,2,15
+decoder_core.lane_pair[3].emission_unit.late_weight[2]$_DFF_PN0_,1,2,15
+decoder_core.lane_pair[3].emission_unit.late_weight[3]$_DFF_PN0_,1,2,16
 decoder_core.lane_pair[3].emission_unit.late_weight[4]$_DFF_PN0_,1,2,16
 decoder_core.lane_pair[3].emission_unit.late_weight[7]$_DFF_PN0_,1,2,19
 decoder_core.store.read_copy[0].bank_bit$_DFF_PN0_,2,3,23
@@ -133,7 +131,8 @@ decoder_core.tables.select_copy[1].half_bit$_DFF_PN0_,1,2,17
 decoder_core.tables.select_copy[1].select_bit$_DFF_PN0_,2,3,23
 traceback.engine[0].unit.margin_select[0]$_DFFE_PN0P_,2,3,20
 traceback.engine[0].unit.margin_select[2]$_DFF_PN0_,1,2,17
-traceback.engine[1].unit.margin_select[2]$_DFF_PN0_,2,3,20
+traceback.engine[1].unit.margin_select[0]$_DFFE_PN0P_,1,2,14
+traceback.engine[1].unit.margin_select[2]$_DFF_PN0_,2,3,19
 decoder_core.read_copy[0].bank_bit$_DFF_PN0_,2,3,17
 decoder_core.read_copy[0].slot_bit$_DFF_PN0_,1,2,17
 decoder_core.read_copy[1].bank_bit$_DFF_PN0_,2,3,17

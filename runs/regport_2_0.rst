@@ -84,3 +84,68 @@ passed 8 of 8 on the same database. ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--re
 then ran again in a clean clone of d8b0cd0 with the build folder of the first run, whose
 flow inputs are the same, so every flow stage was kept and the own scripts and sign-off
 ran again.
+
+The second sign-off ended as follows (``build/signoff/base.log``):
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 135 s
+   PASS  slack        36 of 36 items passed, 213 s
+   PASS  gatesim      22 of 22 items passed, 600 s
+   PASS  mutants      2 of 2 items passed, 1174 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+   PASS  drc          3 of 3 items passed, 3020 s
+   figures: ... synth_cells=48517 ... power_mw=29.067 period_ns=7.5 setup_slack_ns=0.33718 hold_slack_ns=0.059339 ...
+   SIGNOFF PASS basecaller: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+========================================  ==============================  ==============================
+Figure                                    Final-7 (before the repair)     Final-8
+========================================  ==============================  ==============================
+Setup, slow / typical / fast (ns)         +0.385 / +1.444 / +1.768        +0.337 / +1.437 / +1.771
+Hold, fast / typical / slow (ns)          +0.043 / +0.095 / +0.197        +0.059 / +0.103 / +0.171
+Power, clock network (mW)                 29.10, 7.20                     29.07, 7.18
+Cells after synthesis, logic cells        48,304, 38,250                  48,517, 38,437
+Placed cells, cell area (um2)             50,777, 823,030                 50,356, 818,467
+Stage ratio                               1.137                           1.155
+Port skew, clock slew (ps)                123, 109.9                      157, 113.6
+Static drop, larger rail                  0.082%                          0.091%
+Line and branch coverage                  99.2%, 98.8% (stand-in)         97.1%, 95.8%
+Mutants, all / control                    27 / 18 (stand-in)              27 / 18
+========================================  ==============================  ==============================
+
+Coverage fell because the scan hold of the assertions adds lines in twelve modules that
+no bench run reaches, since none of them shifts; ``make scan-shift`` reaches them. The
+worst setup path at the slow corner runs from ``decoder_core.sequencer.schedule[0]`` to
+``well_buffers.well_buffer[3].pin_data[0]``.
+
+Release-5
+---------
+
+``signoff run signoff/basecaller.toml --release`` at commit 91d0d05, on final-8's
+database, ran every check with the release bars:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1443 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 2 set aside)
+           note: survivor 14 (all): rtl/job_queue.sv:54: ... value[28] stuck at 0 ...
+           note: survivor 27 (all): rtl/acs_lane.sv:28: bit 1 of 'length + 1' inverted ...
+           note: survivor 32 (all): rtl/acs_lane.sv:28: bit 2 of a constant inverted ...
+   PASS  drc          3 of 3 items passed, 1143 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL basecaller (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+At a release only the locked bench counts. Its survivors are 12 and 16, which were
+survivors before (``runs/mutants.rst``), 14, which only the extra bench catches, and 27
+and 32, which the RTL's changed text brought into the draw. Both sit in one of the 16
+copies of ``penalty_index`` that the index loop of ``acs_lane`` elaborates, where each
+copy feeds a single compare, and a SAT proof with Yosys on the extracted cone of each
+found no input that changes the compare (the same proof found a difference for mutant 45
+on that cone). Sign-off's own proof gave up within its limit on both in release-5 and on
+27 alone in final-8, where 32 was proved and replaced, so the draw there counted 26 of 30
+for the locked bench. The proof scripts were run once and are not kept. A copy of the
+RTL that inverts the same bits in the whole function is caught by ``length_sweep`` and
+``random_backpressure``. Release 2.0 is therefore not declared.
+
+Not checked in these runs: the flow's figures of final-8 were not compared with a second
+build from an empty folder, and density was not checked by DRC.

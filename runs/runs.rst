@@ -301,3 +301,23 @@ standard-cell area without macros.
      - 0 (sign-off, release rules)
      - 823,030
      - ``speed_2_0.rst``
+   * - final-8
+     - 1a06240 (clean checkout, empty build folder), sign-off again at d8b0cd0 on its database
+     - ECO stage, GDS and ``make signoff SIGNOFF_ARGS=--record``
+     - +0.337 (sign-off, slow)
+     - 0
+     - +0.059 (sign-off, fast)
+     - 0 (global route)
+     - 0 (sign-off, 862 rules)
+     - 818,467
+     - ``regport_2_0.rst``, ``signoff.csv``, ``final_8.png``
+   * - release-5
+     - 91d0d05, database of final-8
+     - ``signoff run --release``
+     - +0.337 (sign-off, slow)
+     - 0
+     - +0.059 (sign-off, fast)
+     - 0 (global route)
+     - 0 (sign-off, release rules)
+     - 818,467
+     - ``regport_2_0.rst``

@@ -28,7 +28,7 @@ the configuration registers (448 flops).
 unit synthesis of the decoder core at two lanes removed about 11,000 cells (27,740 to
 16,786), which would put the block near 26,500, 6,500 under. Four lanes are nearer, and
 only four lanes give the specification's 125 decisions per 1000 cycles. The count is
-well inside the specification's ceiling of 1.5 times 66,000.
+inside the specification's ceiling of 1.5 times 33,000 (49,500).
 
 The emission lanes are twice their estimate because the three-stage split carries the
 square and the weight product in carry-save form across two boundaries, and each lane
