@@ -164,7 +164,7 @@ checks-selftest: place
 
 VERIF = build/verif
 
-.PHONY: xcheck lint-lanes bench-seeds bench-seeds-ci verif-selftest queue-cover scan-shift reg-port-reset
+.PHONY: xcheck lint-lanes bench-seeds bench-seeds-ci bench-lanes bench-lanes-ci verif-selftest queue-cover scan-shift reg-port-reset
 xcheck:
 	scripts/xcheck
 
@@ -191,6 +191,17 @@ bench-seeds:
 
 bench-seeds-ci:
 	$(BENCH_SEEDS) --seeds 2
+
+# the same runs with ACS_LANES=2, from a copy of the bench's top file derived in the work
+# folder (scripts/bench_seeds). tb/invariants.sv and tests/a0_check.sv hold at four lanes
+# only and are left out
+BENCH_LANES = scripts/bench_seeds --lanes 2 --jobs 4 --work $(VERIF)/lanes2
+
+bench-lanes:
+	$(BENCH_LANES) --seeds 20 --seeds-for registers=40 --seeds-for core_reset=40 --seeds-for cfg_reset=40
+
+bench-lanes-ci:
+	$(BENCH_LANES) --seeds 2
 
 # the extra bench's two runs (signoff/basecaller.toml) must each reach three queued final
 # jobs in the engine that tb/README.rst names, with tests/queue_cover.sv bound in
@@ -240,6 +251,21 @@ verif-selftest:
 	grep -q 'test mode, info: [1-9][0-9]* of' $(VERIF)/selftest_reg_port.log
 	grep -q 'functional mode, info: [1-9][0-9]* of' $(VERIF)/selftest_reg_port.log
 	grep -q 'INFO read answered with reg_rdata 0x00000000, reg_err 0, expected 0x00000014' $(VERIF)/selftest_reg_port.log
+	rm -rf $(VERIF)/selftest_lane_rtl
+	mkdir -p $(VERIF)/selftest_lane_rtl
+	cp rtl/*.sv $(VERIF)/selftest_lane_rtl/
+	sed -i '90s/if (!reset_n) begin/if (!(!reset_n)) begin/' $(VERIF)/selftest_lane_rtl/acs_lane.sv
+	grep -q 'if (!(!reset_n)) begin' $(VERIF)/selftest_lane_rtl/acs_lane.sv
+	! scripts/bench_seeds --lanes 2 --jobs 4 --work $(VERIF)/selftest_lane2 --rtl $(VERIF)/selftest_lane_rtl \
+	  --runs length_sweep --seeds 1 > $(VERIF)/selftest_bench_lanes.log 2>&1
+	grep -q 'seed 1: BENCH FAIL cycle [0-9]*: m_axis beat' $(VERIF)/selftest_bench_lanes.log
+	rm -rf $(VERIF)/selftest_lane_bench
+	mkdir -p $(VERIF)/selftest_lane_bench
+	sed 's/localparam int ACS_LANES = 4;/localparam int ACS_LANES = 8;/' tb/basecaller_tb.sv > $(VERIF)/selftest_lane_bench/basecaller_tb.sv
+	sed 's|"tb/basecaller_tb.sv"|"$(VERIF)/selftest_lane_bench/basecaller_tb.sv"|' design.json > $(VERIF)/selftest_lane_bench/design.json
+	! scripts/bench_seeds --lanes 2 --design $(VERIF)/selftest_lane_bench/design.json --work $(VERIF)/selftest_lane_bench \
+	  --runs workload --seeds 1 > $(VERIF)/selftest_lane_bench.log 2>&1
+	grep -q "ACS_LANES=2: 'localparam int ACS_LANES = 4;' is in basecaller_tb.sv 0 times, not 1" $(VERIF)/selftest_lane_bench.log
 
 SCAN_SIM = scripts/scan_sim --odb $(ROUTED_ODB) --chains $(RESULTS)/scan_chains.txt
 
@@ -256,7 +282,7 @@ scan-sim-selftest: finish
 # side by side, each in its own order
 .PHONY: ci-function ci-flow
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck scan-shift reg-port-reset bench-seeds-ci queue-cover verif-selftest signoff-function
+	$(MAKE) --no-print-directory -j1 model-test lint-lanes xcheck scan-shift reg-port-reset bench-seeds-ci bench-lanes-ci queue-cover verif-selftest signoff-function
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 ci-place signoff-early fanout stages checks-selftest check-floorplan-selftest

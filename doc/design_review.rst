@@ -85,7 +85,8 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
      - ``ACS_LANES`` is 4 or 2, gates per group of ``ACS_LANES`` states.
      - ``test_three_lanes_do_not_fit``,
        ``test_schedule_rejects_per_length_gates_at_two_lanes``, ``test_schedule`` and
-       ``test_decode_by_schedule`` (4 and 2 lanes), elaboration at 2 lanes
+       ``test_decode_by_schedule`` (4 and 2 lanes), elaboration at 2 lanes, every
+       testbench run at 2 lanes (``make bench-lanes``)
    * - R9
      - A core reset lets the ``cfg_clk`` side acknowledge a refused write, or repeats a
        request so that its acknowledge lands on the next one.
@@ -429,7 +430,8 @@ testbench run (``+test=...``), the check or the run record that covers it, or "o
      - none
      - Holds with 5 cycles to spare at four lanes and 13 at two (T = 16). Both lane
        counts passed ``length_sweep`` and ``ties_and_limits`` at 7.5 ns.
-     - ``length_sweep`` at four lanes, open at two lanes (the testbench elaborates four)
+     - ``length_sweep`` at four lanes, and at two lanes from a derived copy of the
+       testbench (``make bench-lanes``)
    * - F11
      - The best, pointer, margin and ``e - m`` that meet in A3, and the penalties selected
        in A0, at every slot cycle.

@@ -105,7 +105,9 @@ table (review F2), run final-7 (`runs/speed_2_0.rst`), the locked register-port 
 hold in scan shift with their tests (`make reg-port-reset`, `make scan-shift`), the
 register port's clock-ratio bounds and the other statements of the interface
 specification on write timing, STATUS timing and resets, the cell bar of 49,500 from the
-requirement's 33,000, and run final-8, the recorded sign-off that passed every check
+requirement's 33,000, every testbench run at two lanes (`ACS_LANES` = 2) from a derived
+copy of the bench, in CI at two seeds and by `make bench-lanes` at the seed counts of
+`make bench-seeds`, all passing (`tb/README.rst`, Two lanes), and run final-8, the recorded sign-off that passed every check
 (`runs/regport_2_0.rst`, `runs/signoff.csv`).
 
 Open for release 2.0:
@@ -115,12 +117,8 @@ Open for release 2.0:
   release 1.2 stands; survivors 27 and 32 were shown unreachable by a proof that was run
   once and not kept, and survivors 12 and 16 (all modules) and 100 and 110 (control) rest
   on written arguments (`runs/mutants.rst`);
-- the A0 checker is written for four lanes;
-- two lanes (`ACS_LANES` = 2) elaborate and pass lint, and one run of the bench at seed 1
-  on a two-lane copy of the RTL matched every output beat it compared, failing only on
-  the bench's four-lane expectations (INFO, first-beat bounds) and on the four-lane rule
-  `first_metrics` of `tb/invariants.sv` (`tb/README.rst`, Two lanes); no CI check runs two
-  lanes.
+- the A0 checker (`tests/a0_check.sv`) and the `first_metrics` rule of `tb/invariants.sv`
+  are written for four lanes, so the runs at two lanes go without them.
 
 Closed for release 1.2: the testbench passes from random initial values at 20 seeds of
 every run and 40 of `registers`, `core_reset` and `cfg_reset` (`make bench-seeds`,
@@ -199,7 +197,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command (26 minutes from a clean clone of 91d0d05 with an empty HOME on 15 cores, beside a sign-off run; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, the RTL simulation of scan shift, the register port under core resets in the acknowledge cycle, two seeds of every testbench run from random initial values, the extra bench's queue cover, the self-tests, `signoff` function checks (lock, design, bench, coverage, mutants), and beside them the flow through placement with its checks (the pin table among them), the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test |
+| `make ci` | the test command (26 minutes from a clean clone of 91d0d05 with an empty HOME on 15 cores, beside a sign-off run; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, the RTL simulation of scan shift, the register port under core resets in the acknowledge cycle, two seeds of every testbench run from random initial values at 4 lanes and at 2, the extra bench's queue cover, the self-tests, `signoff` function checks (lock, design, bench, coverage, mutants), and beside them the flow through placement with its checks (the pin table among them), the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test |
 | `make place` | synthesis, floorplan and placement (each stage reruns only when the content of its inputs changes) |
 | `make finish` | scan stitching, clock trees, routing, fill, the ECO stage on the routed database and the GDS |
 | `make views` | the hand-off views of the final database (GDS, LEF abstract, netlist, SPEF and Liberty at each corner, SDC of both modes) and their check |
@@ -209,6 +207,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make count` | cells and area per unit |
 | `make flow-power POWER_STAGE=cts` | the workload power of the database of a flow stage (`place`, `cts` or `grt`), by part, by tree level, by gated branch and by register activity |
 | `make bench-seeds` | every testbench run from random initial values at the grade's period, at 20 seeds (`registers`, `core_reset` and `cfg_reset` at 40), with the checks of `tb/invariants.sv` and `tests/a0_check.sv`; CI runs two seeds of each (`make bench-seeds-ci`) |
+| `make bench-lanes` | the same runs and seeds at two lanes, from a copy of the bench's top file derived with the lane count, the parameter passed to the design and the latency bound of two lanes, without the four-lane checks of `tb/invariants.sv` and `tests/a0_check.sv`; CI runs two seeds of each (`make bench-lanes-ci`) |
 | `make reg-port-reset` | 8,272 cases of a core reset timed from the rise of `reg_ack` with the next request raised in the cycle after it, in test mode and functional mode, at 4 and 2 lanes and at 7.5 and 8.47 ns (`tests/reg_port_reset_tb.sv`) |
 | `make scan-shift` | an RTL simulation with the RTL's assertions of a well decoded and drained in test mode, then scan shift, capture and shift again, at 4 and 2 lanes (`tests/scan_shift_tb.sv`) |
 | `make queue-cover` | the extra bench `traceback_queue_tb` with a cover bound into each traceback engine: each run must queue three final jobs in its engine |
