@@ -197,7 +197,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command (26 minutes from a clean clone of 91d0d05 with an empty HOME on 15 cores, beside a sign-off run; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, the RTL simulation of scan shift, the register port under core resets in the acknowledge cycle, two seeds of every testbench run from random initial values at 4 lanes and at 2, the extra bench's queue cover, the self-tests, `signoff` function checks (lock, design, bench, coverage, mutants), and beside them the flow through placement with its checks (the pin table among them), the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test |
+| `make ci` | the test command (16 minutes from a clean clone of 624cf0e with an empty HOME and an empty build folder on 15 cores; `.ci/run` installs pytest and runs it): model tests, lint at 4 and 2 lanes with 3 rejected, the four-state reset check, the RTL simulation of scan shift, the register port under core resets in the acknowledge cycle, two seeds of every testbench run from random initial values at 4 lanes and at 2, the extra bench's queue cover, the self-tests, `signoff` function checks (lock, design, bench, coverage, mutants), and beside them the flow through placement with its checks (the pin table among them), the early sign-off run, the fanout report, the stage table and the workload power of the placed netlist with its self-test |
 | `make place` | synthesis, floorplan and placement (each stage reruns only when the content of its inputs changes) |
 | `make finish` | scan stitching, clock trees, routing, fill, the ECO stage on the routed database and the GDS |
 | `make views` | the hand-off views of the final database (GDS, LEF abstract, netlist, SPEF and Liberty at each corner, SDC of both modes) and their check |
